@@ -25,8 +25,16 @@ HORIZONTAL = {"Metal1", "Metal3", "Metal5"}
 FILL_SPACE = 0.6
 # Metal2 and Metal3 carry little of a block's own metal. At 0.6 um, and without 1 um
 # squares, Metal2 came to 31.8% of the die on the first full block, so these two layers
-# go down to the rules' 0.42 um and take 1 um squares too.
+# go down to the rules' 0.42 um. Their fill also sits mostly in the strips between a
+# block's own wires, and with only 2, 1.5 and 1 um sides a strip keeps what is left over
+# the next smaller side: Metal2 fell to 34.01% on ric_top run R12 with the same shape
+# count as in R09 (37.92%) but a fifth less area. These layers therefore take short
+# sides close to the strip left between two 0.2 um wires n tracks apart, less 0.42 um on
+# each side: 1.36, 1.84 and 2.32 um on Metal2's 0.48 um grid (n = 5 to 7), 1.48, 1.9 and
+# 2.32 um on Metal3's 0.42 um grid (n = 6 to 8), each with lengths of 5, 3 and 2 um.
 DENSE_FILL = {"Metal2": 0.42, "Metal3": 0.42}
+DENSE_SHORT = [2.32, 2.0, 1.84, 1.36, 1.0]
+DENSE_LONG = [5.0, 3.0, 2.0, 1.0]
 ESTIMATE_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 
 
@@ -147,9 +155,14 @@ def fill_rules(kit_fill):
     rules = json.loads(kit_fill.read_text())
     for layer in TRACK_LAYERS:
         fill = rules["layers"][layer]["non-opc"]
-        long, short = [5.0, 3.0, 2.0, 1.0], [2.0, 1.5, 1.0]
+        # density_fill pairs the two lists entry by entry and tries the pairs in order.
         if layer in DENSE_FILL:
-            short = short + [1.0]
+            pairs = [(l, s) for s in DENSE_SHORT for l in DENSE_LONG if l >= s]
+            long, short = [l for l, _ in pairs], [s for _, s in pairs]
+        else:
+            # Unchanged since run A2. On Metal1 and Metal5 the length list has one entry
+            # more than the side list; the extra entry was never checked on its own.
+            long, short = [5.0, 3.0, 2.0, 1.0], [2.0, 1.5, 1.0]
         fill["width"], fill["height"] = (long, short) if layer in HORIZONTAL else (short, long)
         fill["space_to_fill"] = DENSE_FILL.get(layer, FILL_SPACE)
         fill["space_to_non_fill"] = DENSE_FILL.get(layer, FILL_SPACE)

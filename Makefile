@@ -20,7 +20,7 @@ include flow/views.mk
 # CONTINUOUS INTEGRATION
 # Model, platform and bench first, then the flow through global placement with its
 # checks, then the constraints of every mode on the placed database.
-test: model-test platform-check cases-check function-check ci-flow early-check
+test: model-test platform-check cases-check white-box-check white-box-mutants function-check ci-flow early-check
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

@@ -332,6 +332,12 @@ Running it
        runs every run with ``+period_ns=7.299``. ``RUNS=gaps,config`` picks runs.
    * - ``signoff run signoff/ric_top.toml --only design,bench``
      - The sign-off check of the same runs.
+   * - ``make white-box-check``
+     - Builds the bench with the white-box assertions into build/white_box and
+       runs ``workload`` and ``gaps`` (Survivors 97 and 100).
+   * - ``make white-box-mutants``
+     - Applies mutants 97 and 100 to copies of the RTL and fails unless the
+       assertions stop every run of each.
 
 ``make bench`` uses the kit's behavioural model of the SRAM macro with
 ``FUNCTIONAL`` defined and a latch model of sg13g2_slgcp_1, as the kit's cell
@@ -485,12 +491,12 @@ other two change nothing that the interface note lets a testbench see.
    * - 97
      - Output unit's busy flag held high
      - survives
-     - No bench test can catch it, see below.
+     - The white-box check, see below.
    * - 100
      - Next value of lane 1's mid-scale flag inverted, so that it toggles
        between beats
      - survives
-     - No bench test can catch it, see below.
+     - The white-box check, see below.
    * - 108
      - Lane-side ``MAX_STEP`` loaded on every cycle
      - caught, ``frames``
@@ -536,7 +542,22 @@ surviving.
 Survivors 97 and 100
 ~~~~~~~~~~~~~~~~~~~~
 
-Neither survivor can be caught by the bench.
+The mutants check reports the two survivors as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Place and change
+   * - 97
+     - rtl/ric_output.sv line 200: ``u_output.empty`` stuck at 0 in ``~empty``, in
+       the logic of ``u_output.busy``
+   * - 100
+     - rtl/ric_lane_feed.sv line 46: the value after ``if (read_valid) begin``
+       inverted, in the logic of ``u_lane1.u_feed.beat_mid``
+
+Neither can be caught at the ports.
 
 - Mutant 97 holds ``busy`` of ``ric_output`` high, so the output unit's clock gate
   stays open while the unit is idle. The unit's state does not change in those
@@ -546,20 +567,88 @@ Neither survivor can be caught by the bench.
   note leaves ``out_data`` undefined while ``out_valid`` is low, so a check there
   would test the RTL and not the note. What the mutant costs is idle power, which
   the idle-power check from the workload run measures.
-- Mutant 100 inverts the whole next value of lane 1's ``beat_mid``, so the flag
-  toggles on every cycle after a beat. It is read only two and four cycles after
-  the beat that loaded it, when it has toggled an even number of times. The row
-  buffer gives each lane a beat every fourth cycle of a row, so no input sequence,
-  legal or not, has it read an odd number of cycles after its beat. The mutant is
-  equivalent at the ports, but the proof in the mutants check stops at its limit
-  of timeframes without a decision.
+- Mutant 100 inverts the whole next value of lane 1's ``beat_mid``. The flag takes
+  the inverse of its row's tag in the cycle after the beat and toggles on every
+  edge of the lane clock from then on. The feed reads it only two and four cycles
+  after the beat, when it holds the right value again. The row buffer gives each
+  lane a beat every fourth cycle of a row, so no input sequence, legal or not, has
+  it read at another distance. The mutant is equivalent at the ports, but the proof
+  in the mutants check stops at its limit of timeframes without a decision.
 
-An assertion on the internal signal is not open to this bench. The ``design``
-check fails a bench that names anything inside ``dut`` or uses ``bind``
+An assertion on the internal signal is not open to the sign-off bench. The
+``design`` check fails a bench that names anything inside ``dut`` or uses ``bind``
 (``bench/inside``), because the same bench runs on both netlists. The mutants
 check also runs each mutant as a flattened netlist, in which ``busy`` and
 ``beat_mid`` have no names, and it leaves out assertions of the RTL. Both stay as
-survivors in control logic, within the bar of 14 of 20.
+survivors of that check in control logic, within the bar of 14 of 20.
+
+We answer them with a white-box check of our own, outside the sign-off bench. Its
+assertions (tb/white_box/ric_white_box.sv) are bound into ``ric_top`` and
+``ric_lane_feed`` and built together with the unchanged ``ric_tb`` by Verilator
+(``--binary --timing --assert``) into build/white_box. They state intended
+behaviour, not the RTL's expressions:
+
+- Output clock gate. The specification (Clocks and modes) closes a gate whenever
+  its unit holds no data. On every ``clk_pix`` edge after the pixel reset,
+  ``output_clock_enable`` must be low when the output unit is idle: no lane is
+  busy, no lane offers a block, the lane boundary registers and the FIFO are empty,
+  ``out_valid`` is low and the gearbox holds no half block. Busy lanes count as
+  work for the output unit because the RTL opens the gate ahead of their blocks.
+- Mid-scale flag of every lane feed. The specification (Lane) gives the row tag
+  as valid with every beat, and ``beat_mid`` keeps the tag's mid-scale flag for
+  the feed's reads after the beat. On every edge of the lane clock the flag must take
+  ``row_mid_reference`` when a beat arrives and keep its value when none does.
+
+A failed assertion prints ``WHITE BOX FAIL`` with the instance and stops the run.
+The check uses the ``workload`` run, whose idle window follows the load, and the
+``gaps`` run, whose row gaps and holes vary the spacing of beats. A run passes with
+``BENCH PASS`` and a count from each of the five checkers, every count above zero.
+``make white-box-mutants`` applies each survivor to a copy of the RTL in
+build/white_box, as the mutants check reports it, and fails unless every run of
+each copy stops on the assertion that answers it. The edit script stops when a text
+to replace is not found exactly once. Mutant 100 touches lane 1 alone, so its copy
+gives lane 1 renamed lane and feed modules, and the feed check is bound to the
+renamed feed as well.
+
+Results with Verilator 5.046:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Design
+     - Run
+     - Result
+     - Notes
+   * - RTL
+     - ``workload``
+     - pass
+     - 2,360 idle cycles of the output unit. Every lane 1,408 beats and 4,264 lane
+       clock edges between beats.
+   * - RTL
+     - ``gaps``
+     - pass
+     - 575 idle cycles. Every lane 1,408 beats and 4,497 edges between beats.
+   * - Mutant 97
+     - ``workload``, ``gaps``
+     - caught
+     - ``output clock gate open while the output unit is idle``, at 142 ns in
+       ``workload``, the first idle cycle after the reset
+   * - Mutant 100
+     - ``workload``, ``gaps``
+     - caught
+     - ``u_lane1.u_feed.u_feed_check: beat_mid differs from the mid-scale tag of
+       the beat that loaded it``
+
+From an empty build folder the two make targets took 89 s together at ``-j 4``,
+nearly all of it three Verilator builds of about 30 s each. The C++ is compiled at
+``-O0``, which halves the build time against ``-O1``, and each run then takes
+about a second. Both targets run in ``make test``.
+
+We also ran two variants of the check outside the repository. With the load
+assertion removed, the hold assertion alone stops both runs of mutant 100 (``beat_mid changed
+between beats``). With every assertion turned into a message, both runs of each
+mutant end in ``BENCH PASS``, as in the mutants check.
 
 Not covered
 -----------
@@ -572,7 +661,12 @@ Not covered
 - Counter wrap at 16 bits, which needs 65,536 frames.
 - ``STEP_COUNT`` other than 4 (the bench checks ``ID`` for S = 4) and the scan
   mode, which the scan flush simulation covers.
-- Mutants 97 and 100 (Survivors 97 and 100).
+- Mutants 97 and 100 in the sign-off mutants check, whose bench cannot see them.
+  The white-box check catches both on the RTL in two runs, and it does not run on
+  the netlists (Survivors 97 and 100).
+- Only the output clock gate is held to the idle rule. The row buffer and lane
+  gates have no such assertion, and the idle-power check measures them only
+  together.
 - A frame of the full 1,088 rows under an ``out_ready`` pattern (Output stream
   limits).
 - The counter check after a pixel reset has a margin of about 2 ``clk_apb``

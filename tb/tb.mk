@@ -16,3 +16,17 @@ cases-check:
 # run of design.json; RUNS=workload,gaps picks some
 bench:
 	python3 tb/bench.py $(if $(RUNS),--only $(RUNS))
+
+# WHITE-BOX CHECKS
+# Assertions bound inside ric_top, built apart from the sign-off bench, which must not
+# look inside dut. The second target applies sign-off survivors 97 and 100 to a copy of
+# the RTL and fails unless the assertions stop every run of each.
+WHITE_BOX := $(BUILD)/white_box
+
+.PHONY: white-box-check white-box-mutants
+
+white-box-check:
+	python3 -B tb/white_box/white_box.py --build $(WHITE_BOX)
+
+white-box-mutants:
+	python3 -B tb/white_box/white_box.py --build $(WHITE_BOX) --mutants 97,100

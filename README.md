@@ -81,7 +81,8 @@ excerpts in `runs/r12/`.
     make test
 
 CI runs it through `.ci/run`. It runs the model's tests, checks the generated
-platform and the committed bench cases, runs `signoff run --only
+platform and the committed bench cases, runs the white-box checks on the RTL and on
+the two surviving mutants, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies and the floorplan targets), and runs `signoff run --early` on the placed
@@ -122,7 +123,10 @@ minutes, the ECO round 84, sign-off 75) and runs outside CI.
   would run along the Metal1 rails and reach no cell, and the grid generator stops on
   them. TopMetal1 straps feed the rails, placed around the row-buffer channels so that
   no via stack lands in them (technology note, section Power grid).
-- The mutant draw leaves two survivors (97, the output clock gate held busy, and 100,
-  the lane feed's mid-beat flag). Neither changes anything at the ports, and the
-  sign-off bench may not reach inside the design, so no test can see them
-  (verification plan).
+- The mutant draw leaves two survivors in the sign-off check (97, the output clock gate
+  held open, and 100, the lane feed's mid-beat flag). Neither changes anything at the
+  ports, and the sign-off bench may not reach inside the design. `make white-box-check`
+  binds assertions on the gate enable and on `beat_mid` to the RTL, and `make
+  white-box-mutants` applies both mutations to a copy of it and fails unless the
+  assertions stop every run (verification plan, section Survivors 97 and 100). Both
+  run in CI; sign-off still counts 97 and 100 as survivors, within its bar.

@@ -9,9 +9,11 @@ abstract LEF, Liberty models at the slow, typical and fast corners, netlist, SPE
 functional SDC. Everything visible at the ports and registers is specified in the
 interface note (Interface of ric_top).
 
-The figures below come from the release build R12 and are kept in the tables, so that
-the next release build can replace them in place. R12 is not signed off, and the
-section Open items at hand-off lists what it leaves open.
+The figures below come from the release build R12. The release build R13 (release
+1.0) differs from it only in the Metal2 and Metal3 fill and repeated every sign-off
+figure of R12 but the density deck's, so the tables keep their R12 labels. Neither
+build is signed off, and the section Open items at hand-off lists what R13 leaves
+open.
 
 Footprint
 ---------
@@ -104,10 +106,10 @@ kit's deck asks for 25% TopMetal2 over every layout (rule TM2.c). The chip must 
 that fill wherever its own TopMetal2 crosses the block, and then meet the density rule
 over the die itself.
 
-The block's Metal2 density in R12 is 34.01%, under the 35% global minimum of the kit's
-density deck (rule M2.j), so sign-off's ``drc`` check fails on it. The rule is judged
-over the whole layout, so on the die it applies to the chip's Metal2 and the block's
-together.
+The block's Metal2 density in R13 is 39.73% and its Metal3 density 41.30%, inside the
+35 to 60% global range of the kit's density deck (rules Mn.j and Mn.k). The rules are
+judged over the whole layout, so on the die they apply to the chip's metal and the
+block's together.
 
 Keep-outs
 ---------
@@ -438,21 +440,19 @@ with the kit's SRAM views (technology set-up, section Views). Three caveats foll
 Open items at hand-off
 ----------------------
 
-The sign-off command ended ``SIGNOFF FAIL`` on R12, with 26 checks passed, ``drc``
-failed and ``clocks`` and ``electrical`` open. ``slack`` passes in both modes at every
+The sign-off command ended ``SIGNOFF OPEN`` on R13, with 27 checks passed and
+``clocks`` and ``electrical`` open (R12 had also failed ``drc`` on the Metal2
+density). ``slack`` passes in both modes at every
 corner, recovery in ``shift`` included. Of the project's own checks, the SRAM clock
 order and the stage margins pass. What stays open is the same in both modes:
 
-.. list-table:: Open sign-off items (R12)
+.. list-table:: Open sign-off items (R13)
    :header-rows: 1
    :widths: 16 54 30
 
    * - check
      - item
      - figure
-   * - ``drc``
-     - global Metal2 density (rule M2.j), against the kit's 35% minimum
-     - 34.01%
    * - ``electrical``
      - pins over their slew limit at the slow corner, 0.6 ns or a macro pin's own
        lower limit (worst RB1's ``A_REN``, 1.121 ns)

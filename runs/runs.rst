@@ -147,3 +147,23 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - Metal2 density 34.01%
      - 1,025,600
      - r12_release.rst
+   * - R13
+     - 76e87e6 (release 1.0)
+     - GDS after three ECO rounds, sign-off in both modes, own checks, views
+     - +0.018 (sign-off)
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0
+     - 1,025,600
+     - r13_release.rst
+   * - T1
+     - 76e87e6 + flow/eco_slew_trial.tcl
+     - ECO trial on R13's base database, shift-hold round, not finished
+     - +0.063 (ECO)
+     - 0
+     - +0.012 (fast, ECO)
+     - -
+     - -
+     - -
+     - t1_slew_buffers.rst

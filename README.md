@@ -12,25 +12,26 @@ also carries the technology set-up that later blocks on this kit inherit.
 
 ![Layout](runs/ric_top_layout.png)
 
-The design is **not signed off**, and release 1.0 is not made yet: it waits for the
-Metal2 density below and one clean `make signoff`. The figures here come from the
-release build R12 (record `runs/r12_release.rst`), `make signoff` on commit 2ebb301,
-whose stage inputs are those of this commit. The sign-off command ended
-`SIGNOFF FAIL ric_top (not signed off): 26 passed; failed: drc; open: clocks,
-electrical`. `slack` passes in both modes at every corner (setup +0.018 ns and hold
-+0.013 ns at worst), as do LVS, IR drop, the netlist checks and every rule deck of DRC.
-Three checks miss:
+The design is **not signed off**. This commit is **release 1.0**. Its figures come
+from the release build R13 (record `runs/r13_release.rst`): `make signoff` on 8 threads
+in a clean clone of commit 76e87e6, with an empty build folder and the locked files
+beside it. The commits after 76e87e6 change documents, records, the pending list's
+wording, CI checks and an ECO trial that is off by default, and no stage input, so
+`make signoff` here builds the same databases. The sign-off command ended
+`SIGNOFF OPEN ric_top (not signed off): 27 passed; open: clocks, electrical`.
+`slack` passes in both modes at every corner (setup +0.018 ns and hold +0.013 ns at
+worst), as do DRC with every deck and the density deck (Metal2 39.73%), LVS, IR drop
+and the netlist checks. Two checks stay open:
 
-- `drc`: the density deck finds Metal2 at 34.01% of the die against its 35% minimum
-  (R09: 37.92% with the same fill settings). The fill shapes came out smaller for the
-  same count, and the cause is not found yet. The row is in `signoff/pending` for the
-  next run; R12 read the list from before it was found.
 - `electrical`: 214 pins over the 0.6 ns slew limit at the slow corner (worst RB1's
   `A_REN` at 1.121 ns). The ECO round sizes every driver over the limit on extracted
   slew, but buffers only macro outputs, because buffers for standard cells in the
-  full channels were legalized far from their drivers.
+  full channels were legalized far from their drivers. The ECO trial T1 (record
+  `runs/t1_slew_buffers.rst`) buffers those nets in free row gaps instead, which cut
+  the ECO round's own count from 214 to 40; its sign-off was not reached.
 - `clocks`: 2 of 8,600 register clock pins at 158.57 ps against 150 ps at the typical
-  corner, on `clk_apb`.
+  corner (`u_apb_regs/apb_rdata[1]` and `[2]` on `clk_apb`). The ECO round gave both a
+  clock buffer twice, and took it out both times after legalizing moved it over 60 um.
 
 Of the project's own checks, RC correlation stays open: 41.5% of the long nets are
 within 10% of their extracted capacitance against the 90% that requirement 4 asks,
@@ -50,31 +51,32 @@ R06) before the grid was moved out of the channels, and has not been tried since
 
 ## Targets and measured results
 
-All figures are from R12 unless the run column says otherwise.
+All figures are from R13 unless the run column says otherwise. R13 repeated R12's
+figure for every check but DRC.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.018 ns (the output unit's clock-gate enable), no endpoint below zero; the SRAM read paths at +0.594 ns or more (R08: -0.136 ns) | R12 |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.013 ns at the fast corner, +0.160 ns at the slow corner, both modes | R12 |
-| Scan shift at 25 MHz | no negative slack | setup +5.551 ns, hold +0.013 ns, recovery +34.4 ns on the reset bypass under the 37.7 ns bound | R12 |
-| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R12 |
-| Slew, capacitance, fanout | Liberty and 0.6 ns | 214 pins over 0.6 ns at the slow corner (worst 1.121 ns), 12 at the typical corner (3 on SRAM pins against their own limits) and 1 SRAM pin at the fast corner; no capacitance or fanout miss | R12 |
-| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | 2 of 8,600 pins at 158.57 ps; every SRAM clock ahead of its capture flops (29 ps at the closest, fast corner) | R12 |
-| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.7% after the ECO round | R12 |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R12 |
-| Static IR drop | 2.5% per rail | 0.91% on VDD and 0.42% on VSS at the workload's 98.5 mW, fed at the TopMetal1 pins (`ir` passes) | R12 |
-| DRC, LVS | kit decks, no waiver | every rule deck without a marker; the density deck finds Metal2 at 34.01% against 35% (Activ 37.47%, Metal3 36.23%); LVS matches every pin, SRAMs as black boxes | R12 |
-| Idle power | at most 15% of load | 4.09% (4.798 mW idle against 117.327 mW, typical corner, extracted) | R12 |
-| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R12 |
-| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets; 200 of 200 paths (func) | R12 |
-| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | none below; margins 4.92, 2.45 and 2.17 ns from R09's data, worst losses 4.32, 1.96 and 1.95 ns | R12 |
-| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R12 |
+| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.018 ns (the output unit's clock-gate enable), no endpoint below zero; the SRAM read paths at +0.594 ns or more (R08: -0.136 ns) | R13 |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.013 ns at the fast corner, +0.160 ns at the slow corner, both modes | R13 |
+| Scan shift at 25 MHz | no negative slack | setup +5.551 ns, hold +0.013 ns, recovery +34.4 ns on the reset bypass under the 37.7 ns bound | R13 |
+| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R13 |
+| Slew, capacitance, fanout | Liberty and 0.6 ns | 214 pins over 0.6 ns at the slow corner (worst 1.121 ns), 12 at the typical corner (3 on SRAM pins against their own limits) and 1 SRAM pin at the fast corner; no capacitance or fanout miss | R13 |
+| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | 2 of 8,600 pins at 158.57 ps; every SRAM clock ahead of its capture flops (29 ps at the closest, fast corner) | R13 |
+| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.7% after the ECO round | R13 |
+| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R13 |
+| Static IR drop | 2.5% per rail | 0.91% on VDD and 0.42% on VSS at the workload's 98.5 mW, fed at the TopMetal1 pins (`ir` passes) | R13 |
+| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal2 39.73%, Metal3 41.30%, Activ 37.47%; R12 missed at Metal2 34.01%); LVS matches every pin, SRAMs as black boxes | R13 |
+| Idle power | at most 15% of load | 4.09% (4.798 mW idle against 117.327 mW, typical corner, extracted) | R13 |
+| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R13 |
+| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets; 200 of 200 paths (func) | R13 |
+| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | none below; margins 4.92, 2.45 and 2.17 ns from R09's data, worst losses 4.32, 1.96 and 1.95 ns | R13 |
+| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R13 |
 | Cell count | about 32,000 | 37,515 logic cells at STEP_COUNT 4 (the specification's planned size, corrected from the first synthesis) | R01 |
-| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants and coverage pass (two survivors, see Notes) | R12 |
-| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R12 |
+| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants and coverage pass (two survivors, caught by the white-box check, see Notes) | R13 |
+| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R13 |
 
-Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R12's report
-excerpts in `runs/r12/`.
+Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R13's report
+excerpts in `runs/r13/`.
 
 ## Test command
 
@@ -92,7 +94,8 @@ database. It takes about 20 minutes on 15 cores.
 with `--record`, the project's own checks (`make own-checks`) and the hand-off views
 (`make views`: GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views`).
 It took about four hours on 8 threads for R12 (synthesis to the routed database 70
-minutes, the ECO round 84, sign-off 75) and runs outside CI.
+minutes, the ECO round 84, sign-off 75) and about five for R13, which shared the
+machine with other runs (91, 103 and 92 minutes). It runs outside CI.
 
 ## Tools
 

@@ -1313,4 +1313,9 @@ Open items
 - Repair at global route works to zero setup slack rather than to the stage's margin
   (section Stage margins).
 - The ECO round buffers only macro outputs. A standard cell that its strongest size
-  cannot bring under the slew limit stays over it.
+  cannot bring under the slew limit stays over it (214 pins in R12 and R13). The trial
+  T1 buffers those nets in free row gaps found before legalizing, which the next
+  release build is to take up once its sign-off figures are known.
+- The ECO round puts each register clock pin buffer on its flop and leaves it to the
+  legalizer. Those of ``apb_rdata[1]`` and ``[2]`` moved over 60 um in both rounds and
+  were taken out, so the two pins stay at 158.57 ps (R12 and R13).

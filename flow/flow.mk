@@ -28,7 +28,10 @@ FLOW_GRT_INPUTS = $(FLOW_STAMPS)/config_grt.mk flow/channel_group.tcl flow/post_
   flow/antenna_kept_nets.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/config_route.mk flow/antenna_kept_nets.tcl
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/config_finish.mk
-FLOW_ECO_INPUTS = flow/eco.tcl flow/eco_fixes.tcl flow/eco_extract.tcl flow/channel_group.tcl flow/antenna_kept_nets.tcl constraints/shift.sdc \
+# ECO_FIXES_FILE=flow/eco_slew_trial.tcl gives the trial fixes of record T1, in a
+# checkout of its own, since sign-off reads the ECO variant.
+ECO_FIXES_FILE ?= flow/eco_fixes.tcl
+FLOW_ECO_INPUTS = flow/eco.tcl $(ECO_FIXES_FILE) flow/eco_extract.tcl flow/channel_group.tcl flow/antenna_kept_nets.tcl constraints/shift.sdc \
   constraints/interface.sdc constraints/scan.sdc
 
 define flow_stamp
@@ -156,7 +159,7 @@ finish: $(FLOW_RESULTS)/6_final.gds
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ric_top/eco
 
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_STAMPS)/eco.sha
-	$(call ORFS_RUN,eco.tcl,7_eco) FLOW_VARIANT=eco ECO_START=$(FLOW_RESULTS) ECO_FIXES=$(ROOT)/flow/eco_fixes.tcl ECO_ROUNDS=2
+	$(call ORFS_RUN,eco.tcl,7_eco) FLOW_VARIANT=eco ECO_START=$(FLOW_RESULTS) ECO_FIXES=$(ROOT)/$(ECO_FIXES_FILE) ECO_ROUNDS=2
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: $(FLOW_ECO_RESULTS)/6_final.gds

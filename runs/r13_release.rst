@@ -83,7 +83,15 @@ Own checks and views
 ``make own-checks`` gave 6 of 7, the same figures as R12: scan flush, four-state reset,
 utilization (53.67%), SRAM clock order (29 ps ahead at the closest), idle power
 (4.09%) and stage margins (no pair below) pass, and RC correlation fails on nets
-(41.5% of 9,032 within 10%; 200 of 200 paths pass).
+(41.5% of 9,032 within 10%; 200 of 200 paths pass). Both figures of requirements 4
+and 5 come from this run's own databases: RC correlation compares the per-layer values
+of ``tech/layer_rc.csv`` (measured on R09's extraction, ``make tech-rc``) at R13's global
+route with R13's final extraction, and the stage margins of
+``scripts/stage_margins.csv`` (4.92 ns at placement, 2.45 ns after the tree and
+2.17 ns at global route, derived from R09) are checked against every endpoint of R13's
+final database (worst losses 4.322, 1.963 and 1.954 ns, as in R12). The repair after
+the tree used its margin of 2.45 ns; repair at global route works to zero slack
+(implementation note, section Stage margins).
 ``make views`` wrote the eight hand-off views from R13's database and sign-off's
 parasitics, one session per corner, and read each back. The timing check fails as in
 R12 (``CHECK views_timing FAIL 0.398ns``, setup of ``apb_addr[11]`` at the slow corner,

@@ -1314,8 +1314,9 @@ Open items
   (section Stage margins).
 - The ECO round buffers only macro outputs. A standard cell that its strongest size
   cannot bring under the slew limit stays over it (214 pins in R12 and R13). The trial
-  T1 buffers those nets in free row gaps found before legalizing, which the next
-  release build is to take up once its sign-off figures are known.
+  T1 buffers those nets in free row gaps found before legalizing. Its sign-off had 40
+  pins left, but also one antenna net into RB0's ``A_ADDR[5]`` and one SRAM output at
+  66.2 fF, which R13 does not have, so it is not taken up yet.
 - The ECO round puts each register clock pin buffer on its flop and leaves it to the
   legalizer. Those of ``apb_rdata[1]`` and ``[2]`` moved over 60 um in both rounds and
   were taken out, so the two pins stay at 158.57 ps (R12 and R13).

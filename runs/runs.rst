@@ -159,10 +159,10 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - r13_release.rst
    * - T1
      - 76e87e6 + flow/eco_slew_trial.tcl
-     - ECO trial on R13's base database, shift-hold round, not finished
-     - +0.063 (ECO)
+     - ECO trial on R13's base database to GDS; sign-off of slack, electrical, clocks and antenna
+     - +0.473 (sign-off)
      - 0
-     - +0.012 (fast, ECO)
+     - +0.012 (fast)
      - -
      - -
      - -

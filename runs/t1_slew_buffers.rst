@@ -20,9 +20,12 @@ The trial fixes (``flow/eco_slew_trial.tcl``) differ from the release's in three
   threshold is 0.15 ns at the slow corner instead of 0.17 ns.
 - Each clock pin over the threshold is logged with its slew and net (FLW-0840).
 
-It ran on 6 threads from R13's base database (``make eco
-ECO_FIXES_FILE=flow/eco_slew_trial.tcl`` in a checkout of its own, the same two rounds
-of fixes and the shift-hold round), beside R13's own ECO round and sign-off.
+It ran on 6 threads from a copy of R13's base database, beside R13's own ECO round and
+sign-off, with the same two rounds of fixes and the shift-hold round. The ECO stage's
+two recipe lines of ``flow/flow.mk`` were run directly in a checkout of their own,
+because the stage stamps hash the platform's absolute path and a copied build folder
+reruns synthesis. ``make eco ECO_FIXES_FILE=flow/eco_slew_trial.tcl NUM_CORES=6`` runs
+the same commands in a clean checkout.
 
 ECO lines
 ---------
@@ -59,11 +62,40 @@ pins in both). The buffers cut the slew misses to a fifth and left more setup sl
 because the slow nets also carried slow paths. One net went over its capacitance limit,
 and 10 nets found no free gap within 40 um.
 
-The trial's final database and its sign-off were not reached when this record was
-written: in every round the antenna repair ran pass after pass on one net, and each
-pass is a full detailed route on 6 threads. Its sign-off figures for ``slack``,
-``electrical`` and ``clocks`` are therefore not known yet, and the trial is not part of
-release 1.0.
+The ECO stage ended at 19:41 (about 4.6 hours on 6 threads, most of it antenna
+passes: in every round the repair ran pass after pass on one net, and each pass is a
+full detailed route). ``signoff run --only slack,electrical,clocks,antenna -j 12`` on
+its own folder then gave::
+
+    FAIL  antenna      0 of 1 items passed, 64 s
+            fail nets: 1 nets break an antenna rule: u_row_buffer/u_rb0/net18173 on Metal3 at u_row_buffer/u_rb0/u_macro/A_ADDR[5] (ratio 311.20, at most 200.00)
+    OPEN  electrical   13 of 19 items passed, 110 s
+            fail slew/func/slow_1p08V_125C: 40 pins over; worst ANTENNA_13/A 0.9904 ns (at most 0.6), place16912/A 0.9904 ns (at most 0.6)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_row_buffer/u_rb1/u_macro/A_DOUT[24] 66.2 fF (at most 64)
+            fail slew/func/typ_1p20V_25C: 1 pins over; worst u_row_buffer/u_rb1/u_macro/A_DIN[23] 0.505 ns (at most 0.476)
+    PASS  slack        39 of 39 items passed, 111 s
+    OPEN  clocks       14 of 16 items passed, 221 s
+            fail slew/func/typ_1p20V_25C: 158.51 ps (at most 150), u_apb_regs/apb_rdata[1]$_DFFE_PN0P_/CLK; 2 of 8600 pins over
+
+======================================  ===================  ===================
+sign-off                                R13                  T1
+======================================  ===================  ===================
+setup, ``func`` slow                    +0.018 ns            +0.473 ns
+hold, fast corner, both modes           +0.013 ns            +0.012 ns
+slew pins over the limit, slow corner   214 (1.121 ns)       40 (0.990 ns)
+slew pins, typical / fast corner        12 / 1               1 / 0
+capacitance pins over the limit         0                    1 (66.2 fF on 64)
+register clock pins over 150 ps         2 (158.57 ps)        2 (158.51 ps)
+antenna                                 pass                 1 net (ratio 311)
+======================================  ===================  ===================
+
+The free-gap buffers cut the slew misses to a fifth and left more setup slack. They
+did not clear the class, and the trial broke two things that R13 passes. Sign-off finds
+one antenna net, ``u_row_buffer/u_rb0/net18173`` into RB0's ``A_ADDR[5]``, and the
+ECO round's own check found one net after each of its passes (its log does not name
+the net). RB1's ``A_DOUT[24]`` now carries 66.2 fF. The other
+sign-off checks (DRC, LVS, IR drop, the netlist checks) were not run on T1, so it is
+not a candidate for a release as it stands.
 
 Cause of the clock pins
 -----------------------

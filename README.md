@@ -27,8 +27,9 @@ and the netlist checks. Two checks stay open:
   `A_REN` at 1.121 ns). The ECO round sizes every driver over the limit on extracted
   slew, but buffers only macro outputs, because buffers for standard cells in the
   full channels were legalized far from their drivers. The ECO trial T1 (record
-  `runs/t1_slew_buffers.rst`) buffers those nets in free row gaps instead, which cut
-  the ECO round's own count from 214 to 40; its sign-off was not reached.
+  `runs/t1_slew_buffers.rst`) buffers those nets in free row gaps instead. Its
+  sign-off found 40 pins over the limit, but also one antenna net and one capacitance
+  miss that R13 does not have, so it is not part of this release.
 - `clocks`: 2 of 8,600 register clock pins at 158.57 ps against 150 ps at the typical
   corner (`u_apb_regs/apb_rdata[1]` and `[2]` on `clk_apb`). The ECO round gave both a
   clock buffer twice, and took it out both times after legalizing moved it over 60 um.

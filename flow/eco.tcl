@@ -9,6 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] channel_group.tcl]
 source [file join [file dirname [info script]] antenna_kept_nets.tcl]
+source [file join [file dirname [info script]] eco_place.tcl]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -212,8 +213,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  set antenna_report $::env(REPORTS_DIR)/7_eco_antennas_round$round.rpt
+  while {[check_antennas -report_file $antenna_report] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    set known [dict create]
+    foreach inst [$block getInsts] {
+      dict set known [$inst getName] 1
+    }
+    set gates [antenna_gates $antenna_report]
     repair_antennas
+    global_route -start_incremental
+    place_new_diodes $block $known $gates 30.0
+    global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     incr antenna_rounds

@@ -31,38 +31,23 @@ proc stronger {master} {
   return ""
 }
 
-# A buffer beside the driver takes over every load of the net. A macro's buffer goes
-# in front of the pin, clear of the macro's halo, as the SRAM clock buffers do.
-proc buffer_driver {block net master name} {
-  set driver [$net getFirstOutput]
+
+# A buffer at a free place near (tx, ty) takes over the given load pins of the net.
+proc buffer_loads {block net loads master name tx ty reach} {
   set cell [[ord::get_db] findMaster $master]
-  set buffer [odb::dbInst_create $block $cell $name]
-  set box [$driver getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
-  if {[[[$driver getInst] getMaster] isBlock]} {
-    set macro_box [[$driver getInst] getBBox]
-    set clearance [expr {[$block micronsToDbu 12.0] + [$cell getHeight]}]
-    if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
-      set y [expr {[$macro_box yMin] - $clearance}]
-    } else {
-      set y [expr {[$macro_box yMax] + [$block micronsToDbu 12.0]}]
-    }
+  set place [free_place $tx $ty [$cell getWidth] $reach]
+  if {$place eq ""} {
+    return ""
   }
+  lassign $place x y orient
+  set buffer [odb::dbInst_create $block $cell $name]
+  $buffer setOrient $orient
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      $iterm disconnect
-      $iterm connect $output
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      $bterm disconnect
-      $bterm connect $output
-    }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
@@ -140,9 +125,16 @@ repair_timing -hold -hold_margin 0.05
 # buffer of its own beside it. Sign-off limits the slew at register clock pins to 150 ps
 # at the typical corner, about 0.8 of the slow corner's slew on these nets, so flops over
 # 0.17 ns at the slow corner are taken.
-set clock_buffers 0
+# On a net whose slew comes from its wire, the slow corner's slew is only about 1.1 times
+# the typical one (the capacitance scales by 1.12, the wire's resistance not at all), and
+# R12 left 2 pins at 158.57 ps at the typical corner under a threshold of 0.17 ns. The
+# threshold is 0.15 ns, and every net into a register clock pin is read, whatever its
+# signal type. The pins are collected here and buffered below, once the sized cells are
+# in place, each in a free gap beside its flop.
+set clock_pin_limit 0.15
+set clock_pins {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+  if {[$net getFirstOutput] eq "NULL" || [$net isSpecial]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -152,22 +144,14 @@ foreach net [$block getNets] {
       continue
     }
     set pin [get_pins [$inst getName]/CLK]
-    if {[get_property $pin slew_max] <= 0.17} {
+    set clock_slew [get_property $pin slew_max]
+    if {$clock_slew <= $clock_pin_limit} {
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TECH_CTS_TRUNK_BUF)] eco${round}_clock_buffer_$clock_buffers]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block eco${round}_clock_buffer_${clock_buffers}_net]
-    $output setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    incr clock_buffers
+    utl::info FLW 840 [format "eco: clock pin %s at %.3f ns on %s net %s" [$inst getName]/CLK $clock_slew [$net getSigType] [$net getName]]
+    lappend clock_pins $iterm
   }
 }
-utl::info FLW 836 "eco: $clock_buffers register clock pins buffered"
 
 # DESIGN RULES
 # The flow's repair_design estimates every net that it visits, and on a routed database
@@ -191,17 +175,47 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
+# The SRAM's one output capacitance limit, from its slow Liberty, in farads.
+proc macro_capacitance_limit {} {
+  set limits {}
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![string match RM_IHPSG13_* [file tail $lib]]} {
+      continue
+    }
+    set in [open $lib]
+    foreach line [split [read $in] \n] {
+      if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        lappend limits $value
+      }
+    }
+    close $in
+  }
+  if {[llength [lsort -unique -real $limits]] != 1} {
+    utl::error FLW 846 "eco: expected one SRAM output capacitance limit in the slow Liberty, read '$limits'"
+  }
+  return [expr {[lindex $limits 0] * 1e-12}]
+}
+set macro_capacitance_limit [macro_capacitance_limit]
 set sized 0
-set buffered 0
+set macro_nets {}
+set still_over {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" || [$net isSpecial]} {
     continue
   }
   set driver [$net getFirstOutput]
-  if {[$net getName] ni $over_capacitance && [worst_load_slew $net] <= $slew_limit} {
+  set inst [$driver getInst]
+  # A macro output within 10% of its capacitance limit counts as over: the ECO's scaled
+  # extraction read RB1's A_DOUT[24] under 64 fF where sign-off read 66.2 fF (trial T1).
+  set near_limit 0
+  if {[[$inst getMaster] isBlock]} {
+    set sta_net [get_nets -of_objects [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
+    set load [sta::Net_capacitance $sta_net [sta::find_scene slow] max]
+    set near_limit [expr {$load > 0.9 * $macro_capacitance_limit}]
+  }
+  if {[$net getName] ni $over_capacitance && !$near_limit && [worst_load_slew $net] <= $slew_limit} {
     continue
   }
-  set inst [$driver getInst]
   set next [stronger [[$inst getMaster] getName]]
   while {$next ne "" && ![[$inst getMaster] isBlock]} {
     replace_cell [get_cells [$inst getName]] $next
@@ -211,14 +225,141 @@ foreach net [$block getNets] {
     }
     set next [stronger $next]
   }
-  # Only a macro's output is buffered. On R09 the legalizer moved buffers for standard
-  # cells in the full channels far enough that their input wires cost more than they
-  # gained, so those nets keep their strongest driver and go to the next round.
+  # A macro's output gets a buffer in front of its pin. A standard-cell driver that is
+  # over the limit at its strongest size is buffered below, in a free gap.
+  if {[$net getName] in $reset_nets} {
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
-    if {[$net getName] ni $reset_nets} {
-      buffer_driver $block $net sg13g2_buf_8 eco${round}_drive_buffer_$buffered
-      incr buffered
-    }
+    lappend macro_nets $net
+  } elseif {[worst_load_slew $net] > $slew_limit} {
+    lappend still_over $net
   }
 }
-utl::info FLW 837 "eco: $sized driver size steps, $buffered drivers buffered"
+utl::info FLW 837 "eco: $sized driver size steps, [llength $macro_nets] macro outputs to buffer"
+
+# NEW CELLS IN FREE GAPS
+# On R09 the legalizer moved buffers for standard cells in the full channels far enough
+# that their input wires cost more than they gained, and in R12 and R13 it moved the
+# clock buffers for apb_rdata[1] and [2] over 60 um, so that the round took them out
+# again. Every new cell of this section takes a free gap found beforehand.
+occupancy_build $block
+
+# Each register clock pin over the threshold gets a tree buffer of its own within 20 um
+# of its flop (40 um where nothing is free nearer).
+set clock_buffers 0
+foreach iterm $clock_pins {
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] ok tx ty
+  set name eco${round}_clock_buffer_$clock_buffers
+  set buffer ""
+  foreach reach_um {20.0 40.0} {
+    set buffer [buffer_loads $block $net [list $iterm] sg13g2_buf_8 $name $tx $ty [$block micronsToDbu $reach_um]]
+    if {$buffer ne ""} {
+      break
+    }
+  }
+  if {$buffer eq ""} {
+    utl::warn FLW 848 "eco: no free gap within 40 um of [[$iterm getInst] getName] for its clock buffer"
+    continue
+  }
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  incr clock_buffers
+}
+utl::info FLW 836 "eco: $clock_buffers of [llength $clock_pins] register clock pins buffered"
+
+# A macro output over its limits, or within 10% of its capacitance limit, gets a buffer
+# in the nearest free gap at the pin, clear of the macro's halo, which takes every load.
+set macro_buffers 0
+foreach net $macro_nets {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] ok tx ty
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set name eco${round}_drive_buffer_$macro_buffers
+  if {[buffer_loads $block $net $loads sg13g2_buf_8 $name $tx $ty [$block micronsToDbu 40.0]] eq ""} {
+    utl::warn FLW 849 "eco: no free gap within 40 um of [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    continue
+  }
+  incr macro_buffers
+}
+utl::info FLW 851 "eco: $macro_buffers of [llength $macro_nets] macro outputs buffered"
+
+# A standard-cell driver that is not a buffer gets one beside it within 40 um, which
+# takes all its loads; a buffer at its strongest size that still misses gets a second
+# one near the loads over the limit, which takes those loads. Where no gap is in reach
+# (10 nets of the channels on trial T1), the buffer goes on the line from the driver to
+# the loads over the limit, 40, 80 or 120 um from the driver, and takes those loads.
+set reach [$block micronsToDbu 40.0]
+set placed_buffers 0
+set on_line 0
+set no_space 0
+foreach net $still_over {
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set loads {}
+  set far {}
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lappend loads $iterm
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $slew_limit} {
+      lappend far $iterm
+      lassign [$iterm getAvgXY] ok x y
+      incr sx $x
+      incr sy $y
+    }
+  }
+  if {[llength $loads] == 0 || [llength $far] == 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set fx [expr {$sx / [llength $far]}]
+  set fy [expr {$sy / [llength $far]}]
+  lassign [$driver getAvgXY] ok dx dy
+  if {[string match sg13g2_buf_* $master]} {
+    set tx $fx
+    set ty $fy
+    set taken $far
+  } else {
+    set tx $dx
+    set ty $dy
+    set taken $loads
+  }
+  set name eco${round}_slew_buffer_$placed_buffers
+  if {[buffer_loads $block $net $taken sg13g2_buf_8 $name $tx $ty $reach] ne ""} {
+    incr placed_buffers
+    continue
+  }
+  set distance [expr {abs($fx - $dx) + abs($fy - $dy)}]
+  set buffer ""
+  foreach step_um {40.0 80.0 120.0} {
+    set step [$block micronsToDbu $step_um]
+    set share [expr {$distance > $step ? double($step) / $distance : 1.0}]
+    set tx [expr {round($dx + ($fx - $dx) * $share)}]
+    set ty [expr {round($dy + ($fy - $dy) * $share)}]
+    set buffer [buffer_loads $block $net $far sg13g2_buf_8 $name $tx $ty $reach]
+    if {$buffer ne "" || $share == 1.0} {
+      break
+    }
+  }
+  if {$buffer ne ""} {
+    incr placed_buffers
+    incr on_line
+  } else {
+    incr no_space
+    utl::info FLW 847 "eco: no free gap for a slew buffer on [$net getName] (driver [$inst getName] $master)"
+  }
+}
+utl::info FLW 841 "eco: $placed_buffers slew buffers placed in free gaps ($on_line of them on the line to the loads), $no_space nets without a gap in reach"

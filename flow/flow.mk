@@ -28,10 +28,10 @@ FLOW_GRT_INPUTS = $(FLOW_STAMPS)/config_grt.mk flow/channel_group.tcl flow/post_
   flow/antenna_kept_nets.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/config_route.mk flow/antenna_kept_nets.tcl
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/config_finish.mk
-# ECO_FIXES_FILE=flow/eco_slew_trial.tcl gives the trial fixes of record T1, in a
+# The ECO round's fixes; another file can be tried with ECO_FIXES_FILE=..., in a
 # checkout of its own, since sign-off reads the ECO variant.
 ECO_FIXES_FILE ?= flow/eco_fixes.tcl
-FLOW_ECO_INPUTS = flow/eco.tcl $(ECO_FIXES_FILE) flow/eco_extract.tcl flow/channel_group.tcl flow/antenna_kept_nets.tcl constraints/shift.sdc \
+FLOW_ECO_INPUTS = flow/eco.tcl flow/eco_place.tcl $(ECO_FIXES_FILE) flow/eco_extract.tcl flow/channel_group.tcl flow/antenna_kept_nets.tcl constraints/shift.sdc \
   constraints/interface.sdc constraints/scan.sdc
 
 define flow_stamp

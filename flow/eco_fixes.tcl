@@ -296,7 +296,8 @@ utl::info FLW 851 "eco: $macro_buffers of [llength $macro_nets] macro outputs bu
 # takes all its loads; a buffer at its strongest size that still misses gets a second
 # one near the loads over the limit, which takes those loads. Where no gap is in reach
 # (10 nets of the channels on trial T1), the buffer goes on the line from the driver to
-# the loads over the limit, 40, 80 or 120 um from the driver, and takes those loads.
+# the loads over the limit, 40, 80 or 120 um from the driver, or else within 100 um of
+# the driver, and takes those loads.
 set reach [$block micronsToDbu 40.0]
 set placed_buffers 0
 set on_line 0
@@ -353,6 +354,13 @@ foreach net $still_over {
     if {$buffer ne "" || $share == 1.0} {
       break
     }
+  }
+  # A net from one channel to the other crosses the macro stack, where the line has no
+  # rows (trial T2: five nor2_2 drivers in the channels, such as u_row_buffer/_311_).
+  # Its buffer takes the nearest gap within 100 um of the driver, which may lie beside
+  # the channel.
+  if {$buffer eq ""} {
+    set buffer [buffer_loads $block $net $far sg13g2_buf_8 $name $dx $dy [$block micronsToDbu 100.0]]
   }
   if {$buffer ne ""} {
     incr placed_buffers

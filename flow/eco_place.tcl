@@ -51,6 +51,21 @@ proc occupancy_build {block} {
     set box [$blockage getBBox]
     occupancy_add [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
+  # A cell must lie wholly inside a channel region or wholly outside it (trial T2: a
+  # diode across a region's edge failed the placement check of the next round). The
+  # regions' upright edges split the gaps, and a row that a level edge cuts is closed
+  # over the region's width.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      occupancy_add [$box xMin] [$box yMin] [$box xMin] [$box yMax]
+      occupancy_add [$box xMax] [$box yMin] [$box xMax] [$box yMax]
+      foreach edge [list [$box yMin] [$box yMax]] {
+        if {($edge - $::eco_row_base) % $::eco_row_height != 0} {
+          occupancy_add [$box xMin] $edge [$box xMax] [expr {$edge + 1}]
+        }
+      }
+    }
+  }
 }
 
 # The nearest site-aligned place for a cell of width w within reach of (tx, ty), as
@@ -198,5 +213,6 @@ proc place_new_diodes {block known gates reach_um} {
     }
   }
   utl::info FLW 842 "eco: $moved new diodes moved beside their gates within $reach_um um, $kept left in place"
+  check_placement -verbose
   return [dict size $nets]
 }

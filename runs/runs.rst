@@ -167,3 +167,13 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - -
      - -
      - t1_slew_buffers.rst
+   * - T2
+     - 574a30f
+     - ECO trial on R13's base database, round 1 and its antenna pass; stopped by a placement check in round 2
+     - +0.136 (ECO round 2 start)
+     - 0
+     - -0.013 (fast, ECO round 2 start)
+     - -
+     - -
+     - -
+     - t2_eco_free_gaps.rst

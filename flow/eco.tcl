@@ -153,7 +153,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) <= $far} {
       continue
     }
+    set moved [format "%s %s moved %.1f um by legalizing" [[$inst getMaster] getName] $name \
+      [$block dbuToMicrons [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]]]
     if {[dict exists $placed $name]} {
+      utl::info FLW 852 "eco round $round: $moved, back to its old size and place"
       $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $placed $name] 0]]
       $inst setLocation {*}$location
       incr undone
@@ -171,6 +174,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         $bterm disconnect
         $bterm connect $input
       }
+      utl::info FLW 852 "eco round $round: $moved, taken out"
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
       incr undone

@@ -196,7 +196,11 @@ proc macro_capacitance_limit {} {
   return [expr {[lindex $limits 0] * 1e-12}]
 }
 set macro_capacitance_limit [macro_capacitance_limit]
+# The free space is read once, before sizing; the sizing and every new cell below take
+# from it.
+occupancy_build $block
 set sized 0
+set no_room 0
 set macro_nets {}
 set still_over {}
 foreach net [$block getNets] {
@@ -218,6 +222,10 @@ foreach net [$block getNets] {
   }
   set next [stronger [[$inst getMaster] getName]]
   while {$next ne "" && ![[$inst getMaster] isBlock]} {
+    if {![grow_in_place $inst [[[ord::get_db] findMaster $next] getWidth]]} {
+      incr no_room
+      break
+    }
     replace_cell [get_cells [$inst getName]] $next
     incr sized
     if {[worst_load_slew $net] <= $slew_limit} {
@@ -236,14 +244,13 @@ foreach net [$block getNets] {
     lappend still_over $net
   }
 }
-utl::info FLW 837 "eco: $sized driver size steps, [llength $macro_nets] macro outputs to buffer"
+utl::info FLW 837 "eco: $sized driver size steps, $no_room drivers without room to grow, [llength $macro_nets] macro outputs to buffer"
 
 # NEW CELLS IN FREE GAPS
 # On R09 the legalizer moved buffers for standard cells in the full channels far enough
 # that their input wires cost more than they gained, and in R12 and R13 it moved the
 # clock buffers for apb_rdata[1] and [2] over 60 um, so that the round took them out
 # again. Every new cell of this section takes a free gap found beforehand.
-occupancy_build $block
 
 # Each register clock pin over the threshold gets a tree buffer of its own within 20 um
 # of its flop (40 um where nothing is free nearer).

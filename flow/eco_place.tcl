@@ -216,3 +216,52 @@ proc place_new_diodes {block known gates reach_um} {
   check_placement -verbose
   return [dict size $nets]
 }
+
+# ROOM TO GROW
+# A resized cell that the legalizer moves over 60 um is put back to its old size (flow/
+# eco.tcl); R14's first two rounds undid 8 and 7 cells moved that far. A driver is therefore
+# sized only where the wider master fits into the free span of its row around it: from
+# the last taken interval that ends at or before its left edge to the first that starts
+# at or after its right edge, region edges included. Where it fits, the span is taken,
+# so that no new cell of the round is placed into it. Returns 1 where the cell may grow.
+proc grow_in_place {inst width} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {![dict exists $::eco_rows $y]} {
+    return 0
+  }
+  set left ""
+  set right ""
+  foreach segment [dict get $::eco_rows $y] {
+    lassign $segment row_x0 row_x1
+    if {$x0 >= $row_x0 && $x1 <= $row_x1} {
+      set left $row_x0
+      set right $row_x1
+    }
+  }
+  if {$left eq ""} {
+    return 0
+  }
+  foreach interval [dict get $::eco_used $y] {
+    lassign $interval u0 u1
+    if {$u0 <= $x0 && $u1 >= $x1} {
+      # the cell itself, or a span that it took before
+      continue
+    }
+    if {$u1 <= $x0} {
+      set left [expr {max($left, $u1)}]
+    } elseif {$u0 >= $x1} {
+      set right [expr {min($right, $u0)}]
+    } else {
+      # another cell overlaps it, one that timing repair added and legalizing will move
+      return 0
+    }
+  }
+  if {$right - $left < $width} {
+    return 0
+  }
+  dict lappend ::eco_used $y [list $left $right]
+  return 1
+}

@@ -301,7 +301,7 @@ utl::info FLW 851 "eco: $macro_buffers of [llength $macro_nets] macro outputs bu
 
 # A standard-cell driver that is not a buffer gets one beside it within 40 um, which
 # takes all its loads; a buffer at its strongest size that still misses gets a second
-# one near the loads over the limit, which takes those loads. Where no gap is in reach
+# one halfway to the loads over the limit, which takes those loads. Where no gap is in reach
 # (10 nets of the channels on trial T1), the buffer goes on the line from the driver to
 # the loads over the limit, 40, 80 or 120 um from the driver, or else within 100 um of
 # the driver, and takes those loads.
@@ -337,8 +337,11 @@ foreach net $still_over {
   set fy [expr {$sy / [llength $far]}]
   lassign [$driver getAvgXY] ok dx dy
   if {[string match sg13g2_buf_* $master]} {
-    set tx $fx
-    set ty $fy
+    # Halfway to the loads, so that the buffer splits the wire: placed at the loads, it
+    # left the whole wire on the driver, and on trial T3 the flow's buffer
+    # u_row_buffer/place17371 still drove its new buffer's input at 0.91 ns.
+    set tx [expr {($dx + $fx) / 2}]
+    set ty [expr {($dy + $fy) / 2}]
     set taken $far
   } else {
     set tx $dx

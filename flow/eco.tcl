@@ -86,6 +86,7 @@ proc net_pins {block} {
 # skips to the last round, which repairs hold in shift alone. Its constraints cannot be
 # unloaded again, so nothing is timed under the flow's SDC after it.
 set rounds [expr {$::env(ECO_ROUNDS) + 1}]
+set ::eco_kept_size {}
 set round_spef $::env(ECO_START)/6_final.spef
 for {set round 1} {$round <= $rounds} {incr round} {
   set shift_round [expr {$round == $rounds}]
@@ -159,6 +160,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
       utl::info FLW 852 "eco round $round: $moved, back to its old size and place"
       $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $placed $name] 0]]
       $inst setLocation {*}$location
+      # Timing repair would size it again in the next round, and legalizing would move it
+      # again (R14: u_row_buffer/_274_ and fanout20029 in every round), so it keeps its
+      # size from here on; the design-rule fixes buffer its net instead.
+      $inst setDoNotTouch 1
+      lappend ::eco_kept_size $inst
       incr undone
     } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"
               && [llength [[$inst getMaster] getMTerms]] <= 4} {
@@ -266,6 +272,9 @@ density_fill -rules $::env(FILL_CONFIG)
 global_connect
 check_placement
 
+foreach inst $::eco_kept_size {
+  $inst setDoNotTouch 0
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # The fixes may leave the shift constraints loaded, so the flow's own are copied. The
 # flow makes 6_final.sdc from 5_route.sdc, which this variant does not have.

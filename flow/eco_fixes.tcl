@@ -46,8 +46,13 @@ proc buffer_loads {block net loads master name tx ty reach} {
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
+    # A cell that keeps its size (flow/eco.tcl) is dont_touch, which refuses the move.
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $output
+    $load setDoNotTouch $kept
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
@@ -221,7 +226,7 @@ foreach net [$block getNets] {
     continue
   }
   set next [stronger [[$inst getMaster] getName]]
-  while {$next ne "" && ![[$inst getMaster] isBlock]} {
+  while {$next ne "" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
     if {![grow_in_place $inst [[[ord::get_db] findMaster $next] getWidth]]} {
       incr no_room
       break

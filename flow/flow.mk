@@ -159,7 +159,7 @@ finish: $(FLOW_RESULTS)/6_final.gds
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ric_top/eco
 
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_STAMPS)/eco.sha
-	$(call ORFS_RUN,eco.tcl,7_eco) FLOW_VARIANT=eco ECO_START=$(FLOW_RESULTS) ECO_FIXES=$(ROOT)/$(ECO_FIXES_FILE) ECO_ROUNDS=2
+	$(call ORFS_RUN,eco.tcl,7_eco) FLOW_VARIANT=eco ECO_START=$(FLOW_RESULTS) ECO_FIXES=$(ROOT)/$(ECO_FIXES_FILE) ECO_ROUNDS=3
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: $(FLOW_ECO_RESULTS)/6_final.gds

@@ -177,3 +177,13 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - -
      - -
      - t2_eco_free_gaps.rst
+   * - R14
+     - 7c87839
+     - ECO round on R13's base stages to GDS; sign-off of slack, electrical, clocks and antenna
+     - +0.500 (sign-off)
+     - 0
+     - +0.051 (fast)
+     - -
+     - -
+     - -
+     - r14_eco_free_gaps.rst

@@ -1250,7 +1250,9 @@ repaired on global-route estimates, which read the coupled nets of the centre co
 about 0.74 of their extracted capacitance. They left 344 slew misses, and the hold miss
 on the ``SCD`` pin read as +0.005 ns there.
 
-Up to two rounds of fixes and a last round for shift follow. Each round starts from a
+Up to three rounds of fixes and a last round for shift follow (two rounds up to R14, whose
+second round left 26 slew pins, some of them on nets that its own antenna diodes made
+slow). Each round starts from a
 fresh extraction of the database that the round before left (``flow/eco_extract.tcl``,
 in a session of its own, because extraction drops the router's patches):
 
@@ -1259,13 +1261,32 @@ in a session of its own, because extraction drops the router's patches):
   incremental global route failed in the hold repair that followed (GRT-0228).
 - Hold repair with 0.05 ns of margin under the flow's SDC, which leaves ``scan_en`` free
   and so covers the ``SCD`` pins that sign-off times in ``func``.
-- Register clock pins over 0.17 ns of slew at the slow corner get a buffer of their own.
-  Sign-off limits clock-pin slew to 150 ps at the typical corner, about 0.8 of the slow
-  corner's figure on these nets.
+- Register clock pins over 0.15 ns of slew at the slow corner, on any net, are
+  collected. Sign-off limits clock-pin slew to 150 ps at the typical corner; on a net
+  whose slew comes from its wire, the slow corner reads only about 1.1 times the typical
+  figure, and R12 left 2 pins at 158.57 ps under a threshold of 0.17 ns.
+- The free row space is read once (``flow/eco_place.tcl``): the rows, less the placed
+  cells, the macros with their halos and the hard blockages, with the channel regions'
+  edges splitting the gaps, so that a new cell lies wholly inside or outside a region.
+  Fillers and decaps are out at this point.
 - Every net over 90% of the slew limit by its extraction, or over the capacitance limit,
-  gets a stronger driver, one drive step at a time. A macro output over its limit gets a
-  buffer in front of its pin. The flow's ``repair_design`` is not used, because it
-  estimates every net that it visits.
+  gets a stronger driver, one drive step at a time, but only where the wider cell fits
+  into the free span of its row around it. Without that test the legalizer moved some
+  resized cells over 60 um, and the round then put them back (R14: 8 and 7 cells in its
+  first two rounds). The flow's ``repair_design`` is not used, because it estimates
+  every net that it visits.
+- Each collected clock pin gets a ``sg13g2_buf_8``, a tree cell, in a free gap within
+  20 um of its flop (40 um where nothing is nearer).
+- An SRAM output over its limits, or within 10% of the 64 fF capacitance limit of the
+  SRAM's slow Liberty, gets a ``sg13g2_buf_8`` in a free gap within 40 um of the pin,
+  which takes every load. The round's scaled extraction read RB1's ``A_DOUT[24]`` under
+  the limit where sign-off read 66.2 fF (trial T1).
+- A standard-cell net still over 90% of the limit gets a ``sg13g2_buf_8`` in a free gap.
+  A driver that is not a buffer gets it within 40 um of itself, and it takes every load;
+  a buffer gets a second one within 40 um of the point halfway to its loads over the
+  limit, which takes those, so that the wire is split. Where no gap is in reach, the buffer goes on the line from the driver to those
+  loads, 40, 80 or 120 um from the driver, or else within 100 um of the driver: a net
+  from one channel to the other crosses the macro stack, where that line has no rows.
 
 These edits change the database directly, so they run after the timing repair, and
 the next round times their effect. A round that finds nothing to repair goes straight
@@ -1277,11 +1298,20 @@ delay, and the first trial on R09's database then read -4.8 ns at ``scan_out``.
 
 Cells that the edits leave alone are locked while the new and resized ones are
 legalized. A resized cell that the legalizer moved over 60 um goes back to its old size
-and place, and a new buffer that far is taken out again. In the first trial on R09 a
+and place, and keeps that size for the rest of the ECO (``dont_touch``, cleared before
+the database is written), because timing repair sized the same cells again in every
+round (trial T3: ``u_row_buffer/_274_`` and ``fanout20029``). A new buffer that far is
+taken out again, and each undone cell is logged (FLW-0852). In the first trial on R09 a
 buffer for a standard cell in channel A was legalized into channel B, 350 um away, and
 its input net took 5.4 ns of slew. Every net whose pins changed loses its wires, and the
 router connects it again. Antenna repair follows, with the diodes allowed on the kept
-reset nets (``flow/antenna_kept_nets.tcl``). Decap cells then take every free row gap of
+reset nets (``flow/antenna_kept_nets.tcl``). ``repair_antennas`` legalizes its diodes
+itself, outside every group, so a diode for a gate in a channel is pushed out of the
+channel's exclusive region: in R13 and T1 the diodes for RB0's ``A_ADDR[5]`` sat above
+RB0, 130 um from the pin, which the net's Metal3 never reached, and each antenna pass
+added one more without clearing the net. Each new diode is therefore moved into the
+nearest free gap within 30 um of the pin that ``check_antennas`` names, and its net is
+routed again (trial T2: 15 nets cleared in one pass). Decap cells then take every free row gap of
 four sites and more, are locked, and the router runs once more around them. Fill cells
 and metal fill come last.
 

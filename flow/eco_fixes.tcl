@@ -71,6 +71,47 @@ if {$shift_round} {
   unset_path_exceptions -setup -from [get_clocks clk_pix] -to [get_clocks clk_apb]
   repair_timing -hold -hold_margin 0.05
   report_worst_slack -min -digits 3
+  # HOLD LEFT OVER
+  # The hold repair can stop with endpoints left: on trial T4 it rolled its buffers back
+  # and left four synchronizer inputs of u_status_sync at up to -0.345 ns, where R14's
+  # same step met every endpoint. Each endpoint still under 0.03 ns whose setup slack in
+  # shift exceeds 5 ns gets a delay cell in front of its pin, in a free gap within 20 um,
+  # and the check is read again, up to four times.
+  set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  occupancy_build $block
+  set delay_cells 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_property $path_end endpoint]
+    }
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach pin $ends {
+      set name [get_full_name $pin]
+      if {[get_property $pin slack_max] < 5.0} {
+        utl::warn FLW 853 "eco: hold left at $name, whose setup slack is under 5 ns"
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      lassign [$iterm getAvgXY] ok tx ty
+      set place [free_place $tx $ty [$delay_cell getWidth] [$block micronsToDbu 20.0]]
+      if {$place eq ""} {
+        utl::warn FLW 854 "eco: no free gap within 20 um of $name for a delay cell"
+        continue
+      }
+      lassign $place x y
+      set cell_name eco_hold_delay_$delay_cells
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+        -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+      incr delay_cells
+    }
+  }
+  utl::info FLW 855 "eco: $delay_cells delay cells for the hold left by the repair"
+  report_worst_slack -min -digits 3
   return
 }
 

@@ -187,3 +187,23 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - -
      - -
      - r14_eco_free_gaps.rst
+   * - T4
+     - 35e090a
+     - ECO trial on R13's base database to GDS; sign-off of slack, electrical, clocks and antenna
+     - +0.532 (sign-off)
+     - 0
+     - -0.355 (shift, slow)
+     - -
+     - -
+     - -
+     - t3_t5_eco_sizing.rst
+   * - T5
+     - 4ea163e
+     - ECO trial on R13's base database to GDS, three rounds; sign-off of slack, electrical, clocks and antenna all pass
+     - +0.526 (sign-off)
+     - 0
+     - +0.044 (fast)
+     - -
+     - -
+     - -
+     - t3_t5_eco_sizing.rst

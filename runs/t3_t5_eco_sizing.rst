@@ -1,0 +1,132 @@
+T3 to T5: ECO trials on sizing room, wire splitting, kept sizes and rounds
+=========================================================================
+
+R14 (record ``r14_eco_free_gaps.rst``) left 26 slow-corner slew pins on eight nets.
+Its ECO lines showed cells undone after legalizing in every round. Three trials
+changed the ECO code step by step. Each ran from a copy of R13's base database in a
+checkout of its own, with the ECO stage's recipe run directly. They ran beside R14 and
+a CI run, on 7 or 8 threads, so their wall times are not comparable with each other.
+
+======  =========  =======  ===================================================================
+trial   commit     threads  change against the one before
+======  =========  =======  ===================================================================
+T3      c266eb9    7        a driver is sized only where the wider cell fits into the free
+                            span of its row; without room its net gets a slew buffer in a
+                            free gap; every undone cell is logged by name (FLW-0852)
+T4      35e090a    7        a buffer driver's second buffer goes halfway to its loads over
+                            the limit instead of at them
+T5      4ea163e    8        an undone resized cell keeps its old size for the rest of the ECO
+                            (``dont_touch``); three rounds of fixes before the shift round
+======  =========  =======  ===================================================================
+
+T3 was stopped after the start of its round 2, once its slew misses showed the cause
+that T4 addresses. T4 and T5 ran to GDS.
+
+ECO lines
+---------
+
+The round starts, each timed on the extraction of the database that the round before
+left, with sign-off's corner scaling (slew misses are the ECO round's own count):
+
+======  ======================================  ======================================  ======================================  ======================================
+trial   round 1 start                           round 2 start                           round 3 start                           round 4 start
+======  ======================================  ======================================  ======================================  ======================================
+R14     setup -0.215, 697 slew misses           setup +0.149, hold -0.005, 23 misses    shift round: setup +0.108, 26 misses    -
+T3      setup -0.215, 697 slew misses           setup +0.064, hold -0.015, 33 misses    -                                       -
+T4      setup -0.215, 697 slew misses           setup -0.029, hold -0.027, 16 misses    shift round: setup -0.012, 8 misses     -
+T5      setup -0.215, 697 slew misses           setup -0.029, hold -0.027, 16 misses    setup -0.013, hold +0.011, 0 misses     shift round: setup +0.032, hold +0.044, 0 misses
+======  ======================================  ======================================  ======================================  ======================================
+
+Round 1 of T3, T4 and T5::
+
+    [INFO FLW-0837] eco: 155 driver size steps, 74 drivers without room to grow, 3 macro outputs to buffer
+    [INFO FLW-0836] eco: 26 of 26 register clock pins buffered
+    [INFO FLW-0851] eco: 3 of 3 macro outputs buffered
+    [INFO FLW-0852] eco round 1: sg13g2_inv_2 u_row_buffer/_274_ moved 108.4 um by legalizing, back to its old size and place
+    [INFO FLW-0852] eco round 1: sg13g2_buf_2 fanout20029 moved 110.4 um by legalizing, back to its old size and place
+    [INFO FLW-0852] eco round 1: sg13g2_dlygate4sd3_1 hold22856 moved 101.5 um by legalizing, taken out
+    [INFO FLW-0838] eco round 1: 3 cells moved over 60 um by legalizing were undone
+
+T3 placed 159 slew buffers in round 1 (R14: 87). Its round 2 started with 33 slew misses,
+most of them the flow's own buffers driving the input of their new buffer, for example
+``u_row_buffer/place17371`` at 0.91 ns (a timing session outside the flow on T3's
+round-2 database and extraction): a buffer that still missed got its second buffer at
+its loads, so the whole wire stayed on the first one. T4 puts it halfway.
+
+In T4 the same two cells, ``u_row_buffer/_274_`` and ``fanout20029``, were resized by
+the setup repair and undone again in round 2, and fanout20266 with them. Their nets are
+the 8 pins that T4's sign-off finds. T5 keeps an undone cell at its size from then on;
+in its round 2 only ``fanout20266`` and a hold buffer were undone, and in round 3 one
+``rebuffer`` cell. T5's round 3 log line::
+
+    [INFO FLW-0837] eco: 0 driver size steps, 1 drivers without room to grow, 0 macro outputs to buffer
+
+Sign-off of T4
+--------------
+
+``signoff run --only slack,electrical,clocks,antenna -j 6`` on its own folder::
+
+    PASS  antenna      1 of 1 items passed
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 8 pins over; worst u_row_buffer/_279_/A1 0.9323 ns (at most 0.6), u_row_buffer/_274_/Y 0.9278 ns (at most 0.6)
+    FAIL  slack        36 of 39 items passed
+            fail hold/shift/slow_1p08V_125C: -0.35491 ns (at least 0), u_status_sync/pix_reset_acknowledge$_DFF_PN0_/Q to u_status_sync/u_sync_pix_reset_acknowledge/stage1$_DFF_PN0_/D; 4 of 17674 endpoints miss, by 1.141 ns in all
+            fail hold/shift/typ_1p20V_25C: -0.28376 ns ...
+            fail hold/shift/fast_1p32V_m40C: -0.23098 ns ...
+    PASS  clocks       16 of 16 items passed
+
+Setup in ``func`` at the slow corner is +0.532 ns and the worst register clock pin
+83.70 ps. The 8 slew pins are the nets of ``_274_`` and ``fanout20029``.
+
+The shift hold miss comes from the shift round's hold repair. On T4's round-3 database,
+timed the same way in a session outside the flow, ``repair_timing -hold -hold_margin
+0.05 -verbose`` reached -0.478 ns after 10 iterations with 14 buffers, and its final
+line reported -0.345 ns. The synchronizer input needs about 0.94 ns more. R14's shift
+round met every endpoint with 28 buffers. Commit 2425033 therefore gives each endpoint
+that the repair leaves under 0.03 ns a ``sg13g2_dlygate4sd3_1`` in a free gap within
+20 um of its pin, where its shift setup slack exceeds 5 ns, in up to four passes. In
+the same session on T4's round-3 database, with the threshold at zero, it added 4 delay
+cells and the worst hold slack became +0.010 ns; the committed step takes endpoints
+under 0.03 ns, and has not yet run inside an ECO stage.
+
+Sign-off of T5
+--------------
+
+``signoff run --only slack,electrical,clocks,antenna -j 12`` on its own folder, with the
+pending list of the commit after R14 (``t5/signoff_only_summary.txt``, every item in
+``t5/checks_detail.txt``)::
+
+    PASS  antenna      1 of 1 items passed, 86 s
+    FAIL  electrical   19 of 20 items passed, 159 s
+            fail pending/*: nothing fails under the pending row ric_top:electrical: remove the row
+    PASS  slack        39 of 39 items passed, 160 s
+    PASS  clocks       16 of 16 items passed, 275 s
+    figures: period_ns=7.299 setup_slack_ns=0.52643 hold_slack_ns=0.044192
+
+Every slew, capacitance and fanout item passes in both modes at all three corners, and
+the only failing item is the pending row itself, under which nothing fails any more, so
+the row leaves the list.
+
+======================================  ===================  ===================  ===================
+sign-off                                R13                  R14                  T5
+======================================  ===================  ===================  ===================
+setup, ``func`` slow                    +0.018 ns            +0.500 ns            +0.526 ns
+hold, fast corner, both modes           +0.013 ns            +0.051 ns            +0.044 ns
+hold, ``shift`` slow                    +0.160 ns            +0.166 ns            +0.155 ns
+slew pins over the limit, slow corner   214 (1.121 ns)       26 (0.916 ns)        0 (0.549 ns worst)
+slew pins, typical / fast corner        12 / 1               1 / 0                0 / 0
+capacitance pins over the limit         0                    0                    0 (56.24 fF worst)
+register clock pins over 150 ps         2 (158.57 ps)        0 (85.54 ps)         0 (83.73 ps)
+antenna                                 pass                 pass                 pass
+======================================  ===================  ===================  ===================
+
+The worst slow-corner slew is on the pixel reset tree (``pix_rst_n_buffer_3_0/A``,
+0.549 ns), whose nets are kept out of buffering. T5's ECO stage ran 89 minutes on 8
+threads (23:25 to 00:54).
+
+The other sign-off checks (DRC, LVS, IR drop, the netlist checks, lock, bench and the
+rest) were started on T5's layout in a run of their own after this record was written;
+the project's own checks and the hand-off views were not run on T5. T5 is not a
+release: its ECO ran from a copied base database, and the commit after it (2425033)
+adds the shift round's delay cells, which find nothing to do on a database where the
+hold repair meets every endpoint, as T5's did (+0.050 ns in the ECO's own timing).

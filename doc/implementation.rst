@@ -1342,11 +1342,12 @@ Open items
   wire length on the stand-in design used to set up the flow.
 - Repair at global route works to zero setup slack rather than to the stage's margin
   (section Stage margins).
-- The ECO round buffers only macro outputs. A standard cell that its strongest size
-  cannot bring under the slew limit stays over it (214 pins in R12 and R13). The trial
-  T1 buffers those nets in free row gaps found before legalizing. Its sign-off had 40
-  pins left, but also one antenna net into RB0's ``A_ADDR[5]`` and one SRAM output at
-  66.2 fF, which R13 does not have, so it is not taken up yet.
-- The ECO round puts each register clock pin buffer on its flop and leaves it to the
-  legalizer. Those of ``apb_rdata[1]`` and ``[2]`` moved over 60 um in both rounds and
-  were taken out, so the two pins stay at 158.57 ps (R12 and R13).
+- Up to release 1.0 the ECO round buffered only macro outputs and put register clock-pin
+  buffers on their flop for the legalizer, which left 214 slew pins and 2 clock pins
+  (R12, R13). The ECO code described above closed both classes on trial T5 (records
+  R14 and T3 to T5): no slew, capacitance or fanout miss and a worst register clock pin
+  of 83.73 ps. A build of it from an empty folder has not been made yet.
+- The pixel reset tree's nets are kept out of buffering, and its worst pin is the
+  slow-corner slew worst on T5 (``pix_rst_n_buffer_3_0/A``, 0.549 ns against 0.6 ns).
+- The shift round's delay cells for hold endpoints that the repair leaves (commit
+  2425033) have run only in a session outside the flow on T4's round-3 database.

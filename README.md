@@ -12,29 +12,42 @@ also carries the technology set-up that later blocks on this kit inherit.
 
 ![Layout](runs/ric_top_layout.png)
 
-The design is **not signed off**. This commit is **release 1.0**. Its figures come
-from the release build R13 (record `runs/r13_release.rst`): `make signoff` on 8 threads
-in a clean clone of commit 76e87e6, with an empty build folder and the locked files
-beside it. The commits after 76e87e6 change documents, records, the pending list's
-wording, CI checks and an ECO trial that is off by default, and no stage input, so
-`make signoff` here builds the same databases. The sign-off command ended
+The design is **not signed off**. **Release 1.0** is commit 67b2946. Its figures, in
+the table below, come from the release build R13 (record `runs/r13_release.rst`):
+`make signoff` on 8 threads in a clean clone of commit 76e87e6, with an empty build
+folder and the locked files beside it, which ended
 `SIGNOFF OPEN ric_top (not signed off): 27 passed; open: clocks, electrical`.
-`slack` passes in both modes at every corner (setup +0.018 ns and hold +0.013 ns at
-worst), as do DRC with every deck and the density deck (Metal2 39.73%), LVS, IR drop
-and the netlist checks. Two checks stay open:
+`slack` passed in both modes at every corner (setup +0.018 ns and hold +0.013 ns at
+worst), as did DRC with every deck and the density deck (Metal2 39.73%), LVS, IR drop
+and the netlist checks. Open in release 1.0 were `electrical` (214 pins over the 0.6 ns
+slew limit at the slow corner) and `clocks` (2 of 8,600 register clock pins at
+158.57 ps against 150 ps).
 
-- `electrical`: 214 pins over the 0.6 ns slew limit at the slow corner (worst RB1's
-  `A_REN` at 1.121 ns). The ECO round sizes every driver over the limit on extracted
-  slew, but buffers only macro outputs, because buffers for standard cells in the
-  full channels were legalized far from their drivers. The ECO trial T1 (record
-  `runs/t1_slew_buffers.rst`) buffers those nets in free row gaps instead. Its
-  sign-off found 40 pins over the limit, but also one antenna net and one capacitance
-  miss that R13 does not have, so it is not part of this release.
-- `clocks`: 2 of 8,600 register clock pins at 158.57 ps against 150 ps at the typical
-  corner (`u_apb_regs/apb_rdata[1]` and `[2]` on `clk_apb`). The ECO round gave both a
-  clock buffer twice, and took it out both times after legalizing moved it over 60 um.
+Since release 1.0 the ECO round has changed, and only the ECO round (`flow/eco.tcl`,
+`flow/eco_fixes.tcl`, `flow/eco_place.tcl`; implementation note, section ECO round):
+every new cell goes into a free row gap found before legalizing, drivers are sized only
+where the wider cell fits, antenna diodes go beside the gate that they protect, resized
+cells that legalizing moved far keep their old size, and three rounds of fixes run
+before the shift round. Runs since then (table in `runs/runs.rst`):
 
-Of the project's own checks, RC correlation stays open: 41.5% of the long nets are
+- R14 (`runs/r14_eco_free_gaps.rst`): `make signoff` at 7c87839 on R13's base stages,
+  stopped once sign-off began, then sign-off of `slack`, `electrical`, `clocks` and
+  `antenna`: clocks closed (worst register clock pin 85.54 ps), antenna clean, 26 slew
+  pins left.
+- T5 (`runs/t3_t5_eco_sizing.rst`): the ECO round of commit 4ea163e on 8 threads from a
+  copy of R13's base database. Its sign-off of `slack`, `electrical`, `clocks` and
+  `antenna` passes every item: setup +0.526 ns, hold +0.044 ns, no pin over a slew,
+  capacitance or fanout limit (worst slew 0.549 ns), worst register clock pin 83.73 ps.
+  The other sign-off checks, the project's own checks and the views were not run on it
+  when this was written.
+
+No build of this commit from an empty folder has been made yet, so `make signoff` here
+has not been run to its end, and the electrical and clock rows have left
+`signoff/pending` on the strength of R14 and T5. The commit after T5 (2425033) adds
+delay cells for any hold endpoint that the shift round's repair leaves, which T4 needed
+(-0.355 ns in `shift`) and T5 did not.
+
+In release 1.0, of the project's own checks, RC correlation stays open: 41.5% of the long nets are
 within 10% of their extracted capacitance against the 90% that requirement 4 asks,
 while all 200 worst paths are within 5%. Per-layer values cannot follow the coupling
 of the dense nets, and five tables of three kinds were tried. `make views` wrote and

@@ -8,7 +8,8 @@ strongest driver and 214 pins stayed over 0.6 ns at the slow corner. T1 is the t
 attempt at this class, after repair on global-route estimates (R08) and sizing on
 extraction (R12).
 
-The trial fixes (``flow/eco_slew_trial.tcl``) differ from the release's in three ways:
+The trial fixes (``flow/eco_slew_trial.tcl`` at commit 201322a, which became
+``flow/eco_fixes.tcl`` at 574a30f) differ from the release's in three ways:
 
 - A net that is still over 90% of the limit with its driver at the strongest size gets
   a ``sg13g2_buf_8`` in a free row gap found before legalizing, within 40 um. A driver

@@ -124,9 +124,20 @@ The worst slow-corner slew is on the pixel reset tree (``pix_rst_n_buffer_3_0/A`
 0.549 ns), whose nets are kept out of buffering. T5's ECO stage ran 89 minutes on 8
 threads (23:25 to 00:54).
 
-The other sign-off checks (DRC, LVS, IR drop, the netlist checks, lock, bench and the
-rest) were started on T5's layout in a run of their own after this record was written;
-the project's own checks and the hand-off views were not run on T5. T5 is not a
+A full ``signoff run -j 14`` on T5's layout then ran on a folder of its own (00:59 to
+02:05, summary in ``t5/signoff_full_summary.txt``)::
+
+    SIGNOFF FAIL ric_top (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    FAIL  record       18 of 20 items passed, 0 s
+            fail excepted_endpoints: 1242, recorded as 1244 (within 0.02)
+            fail setup_slack_ns: 0.52643, recorded as 0.017681 (within 0.146)
+
+Every check passes but ``record``, DRC with every deck and the density deck (3,926 s),
+LVS, IR drop, the netlist checks, lock, bench, coverage and mutants included. ``record``
+compares the run's figures with ``runs/signoff.csv``, which holds R13's, and that run
+was made without ``--record``, so the file was left as it was. ``make signoff`` runs
+sign-off with ``--record``. The project's own checks and the hand-off views were not run
+on T5. T5 is not a
 release: its ECO ran from a copied base database, and the commit after it (2425033)
 adds the shift round's delay cells, which find nothing to do on a database where the
 hold repair meets every endpoint, as T5's did (+0.050 ns in the ECO's own timing).

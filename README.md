@@ -38,8 +38,9 @@ before the shift round. Runs since then (table in `runs/runs.rst`):
   copy of R13's base database. Its sign-off of `slack`, `electrical`, `clocks` and
   `antenna` passes every item: setup +0.526 ns, hold +0.044 ns, no pin over a slew,
   capacitance or fanout limit (worst slew 0.549 ns), worst register clock pin 83.73 ps.
-  The other sign-off checks, the project's own checks and the views were not run on it
-  when this was written.
+  A full sign-off run on T5's layout, without `--record`, passed 29 checks, DRC and LVS
+  included, and failed only `record`, whose figures in `runs/signoff.csv` are R13's.
+  The project's own checks and the views were not run on T5.
 
 No build of this commit from an empty folder has been made yet, so `make signoff` here
 has not been run to its end, and the electrical and clock rows have left

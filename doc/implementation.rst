@@ -1250,6 +1250,15 @@ repaired on global-route estimates, which read the coupled nets of the centre co
 about 0.74 of their extracted capacitance. They left 344 slew misses, and the hold miss
 on the ``SCD`` pin read as +0.005 ns there.
 
+The round's setup figure is lower than sign-off's by design, not by its parasitics. On
+T5's final database, in a timing session outside the flow with the slow Liberty that
+sign-off reads, the flow's final extraction scaled by 1.12 gave +0.526 ns under
+``constraints/func.sdc``, sign-off's figure to the picosecond, and +0.032 ns under the
+flow's SDC, the figure that the round's log shows. The flow's SDC leaves ``scan_en`` and
+``scan_mode`` free with the scan budget against ``clk_pix``, and its worst setup
+endpoints are ``SCE`` pins in ``u_lane0`` (+0.03 ns), which ``func`` holds constant.
+The round therefore repairs a superset of sign-off's ``func`` paths.
+
 Up to three rounds of fixes and a last round for shift follow (two rounds up to R14, whose
 second round left 26 slew pins, some of them on nets that its own antenna diodes made
 slow). Each round starts from a

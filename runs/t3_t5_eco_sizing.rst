@@ -141,3 +141,26 @@ on T5. T5 is not a
 release: its ECO ran from a copied base database, and the commit after it (2425033)
 adds the shift round's delay cells, which find nothing to do on a database where the
 hold repair meets every endpoint, as T5's did (+0.050 ns in the ECO's own timing).
+
+Why the ECO's setup figure is lower
+-----------------------------------
+
+The ECO's last round start read setup +0.032 ns, sign-off +0.526 ns on the same layout. A
+timing session outside the flow loaded T5's final database with the slow Liberty that
+sign-off reads and compared constraints and parasitics two by two (worst setup, ns):
+
+===================================================  ==========================  ===========================
+parasitics                                           ``constraints/func.sdc``    flow's ``6_final.sdc``
+===================================================  ==========================  ===========================
+sign-off's slow SPEF                                 +0.526                      +0.032
+flow's final extraction, capacitance scaled 1.12     +0.526                      +0.032
+===================================================  ==========================  ===========================
+
+The parasitics agree; the constraints make the difference. The flow's SDC leaves
+``scan_en`` and ``scan_mode`` free with the scan budget, and its worst setup endpoints
+are ``SCE`` pins in ``u_lane0`` (``delayed_pixels[9][4]``, ``u_feed/stage[179]``,
++0.03 ns), which ``func`` holds at 0. Under both SDCs the worst hold slack was
++0.155 ns at the slow corner. A first comparison read the file ``6_final_slow.spef`` of
+the ECO folder, which is the scaled extraction of the base database that round 1 read,
+not of the final one; on the final database it gave -0.046 ns, because its nets do not
+carry the ECO's buffers.

@@ -1185,6 +1185,10 @@ the inputs::
     CHECK views_timing FAIL 0.398ns 0.020ns (setup of apb_addr[7] at the slow corner,
     model 5.836 ns against 6.234 ns, optimistic)
 
+In the release build R16 (release 1.1) it reads 0.382 ns (setup of ``apb_addr[9]`` at
+the slow corner, model 5.353 ns against 5.734 ns); every port group at all three
+corners is in the record's excerpt ``runs/r16/views_timing.txt``.
+
 Without derates, the models give the ``clk_pix`` outputs, ``out_ready`` and the scan
 ports within 1 ps of sign-off, and the pixel inputs within 23 ps (``pix_sol`` and
 ``pix_eol``, whose nets to their first cells are the longest). At the slow corner every
@@ -1232,7 +1236,8 @@ Not checked
   them.
 - LEF pin positions against the GDS, and DRC or LVS of the copied GDS. Sign-off runs
   both on the flow's GDS.
-- The present rules in a release build. The R09 figures come from the scratch run above.
+- The figures of this section's tables come from R09's scratch run above; the release
+  builds R13 and R16 ran the same rules and are recorded with their own check lines.
 
 ECO round
 ---------
@@ -1355,8 +1360,12 @@ Open items
   buffers on their flop for the legalizer, which left 214 slew pins and 2 clock pins
   (R12, R13). The ECO code described above closed both classes on trial T5 (records
   R14 and T3 to T5): no slew, capacitance or fanout miss and a worst register clock pin
-  of 83.73 ps. A build of it from an empty folder has not been made yet.
+  of 83.73 ps. The release build R16 (``make signoff`` of be395af from an empty folder)
+  repeated T5's ECO lines and figures and ended ``SIGNOFF PASS``.
 - The pixel reset tree's nets are kept out of buffering, and its worst pin is the
-  slow-corner slew worst on T5 (``pix_rst_n_buffer_3_0/A``, 0.549 ns against 0.6 ns).
+  slow-corner slew worst on T5 and R16 (``pix_rst_n_buffer_3_0/A``, 0.549 ns against
+  0.6 ns).
 - The shift round's delay cells for hold endpoints that the repair leaves (commit
-  2425033) have run only in a session outside the flow on T4's round-3 database.
+  2425033) have added cells only in a session outside the flow on T4's round-3
+  database. In R16 the step ran inside the ECO stage and found nothing to do, since the
+  hold repair met every endpoint.

@@ -19,3 +19,18 @@ echo "Check lines of the sign-off run, cut by runs/excerpts.sh from its log"
 grep -E "^(PASS|FAIL|N/A|SIGNOFF)|^ *fail |^ *note: (static|black|IHP_rcx|activity)" $4 | cut -c1-330
 grep -E "^CHECK|^own-checks" $4
 } > $O/signoff_summary.txt
+# Every item of the timing, electrical, clock and antenna checks, from the run's report.json
+python3 - "$S/report.json" > $O/checks_detail.txt <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+print(f"Items of slack, electrical, clocks and antenna, cut by runs/excerpts.sh from {sys.argv[1]}")
+print(f"verdict {report['verdict']}, signoff {report['version']}")
+for name in ("slack", "electrical", "clocks", "antenna"):
+    check = report["checks"][name]
+    print(f"{name}: {check['status']}")
+    for item in check["items"]:
+        print(f"  {item['status']:5} {item['name']}: {item['text']}")
+PY
+# The hand-off views' timing against sign-off, every corner, as the views check wrote it
+V=$(dirname $(dirname $S))/views/work/views_timing.log
+{ echo "Views' timing check against sign-off, copied by runs/excerpts.sh from $V"; cat $V; } > $O/views_timing.txt

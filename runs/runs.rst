@@ -207,3 +207,13 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - -
      - -
      - t3_t5_eco_sizing.rst
+   * - R16
+     - be395af (release 1.1)
+     - GDS after three ECO rounds and the shift round, sign-off in both modes (SIGNOFF PASS), own checks, views
+     - +0.526 (sign-off)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 1,030,942
+     - r16_release.rst

@@ -1,5 +1,5 @@
 T3 to T5: ECO trials on sizing room, wire splitting, kept sizes and rounds
-=========================================================================
+==========================================================================
 
 R14 (record ``r14_eco_free_gaps.rst``) left 26 slow-corner slew pins on eight nets.
 Its ECO lines showed cells undone after legalizing in every round. Three trials

@@ -12,50 +12,40 @@ also carries the technology set-up that later blocks on this kit inherit.
 
 ![Layout](runs/ric_top_layout.png)
 
-The design is **not signed off**. **Release 1.0** is commit 67b2946. Its figures, in
-the table below, come from the release build R13 (record `runs/r13_release.rst`):
-`make signoff` on 8 threads in a clean clone of commit 76e87e6, with an empty build
-folder and the locked files beside it, which ended
-`SIGNOFF OPEN ric_top (not signed off): 27 passed; open: clocks, electrical`.
-`slack` passed in both modes at every corner (setup +0.018 ns and hold +0.013 ns at
-worst), as did DRC with every deck and the density deck (Metal2 39.73%), LVS, IR drop
-and the netlist checks. Open in release 1.0 were `electrical` (214 pins over the 0.6 ns
-slew limit at the slow corner) and `clocks` (2 of 8,600 register clock pins at
-158.57 ps against 150 ps).
+The sign-off command signs the design off: **release 1.1** is the commit that
+brings R16's records and `runs/signoff.csv`. Its figures, in the table below, come from the release build R16
+(record `runs/r16_release.rst`): `make signoff` on 8 threads in a clean clone of commit
+be395af, with an empty build folder and the locked files beside it, which ended
+`SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`. Every check passed, in both modes at all three corners: `slack` (setup
++0.526 ns, hold +0.044 ns at worst), `electrical` (no pin over a slew, capacitance or
+fanout limit), `clocks` (worst register clock pin 83.73 ps), antenna, DRC with every
+deck and the density deck, LVS, IR drop, the netlist checks, bench, mutants and
+coverage. The commits after be395af change records and documents only, so their stage
+inputs are R16's.
 
-Since release 1.0 the ECO round has changed, and only the ECO round (`flow/eco.tcl`,
-`flow/eco_fixes.tcl`, `flow/eco_place.tcl`; implementation note, section ECO round):
-every new cell goes into a free row gap found before legalizing, drivers are sized only
-where the wider cell fits, antenna diodes go beside the gate that they protect, resized
-cells that legalizing moved far keep their old size, and three rounds of fixes run
-before the shift round. Runs since then (table in `runs/runs.rst`):
+Two of the project's own checks stay open, and `make signoff` exits with status 2 on
+them; both stand in `signoff/pending` with their figures and causes:
 
-- R14 (`runs/r14_eco_free_gaps.rst`): `make signoff` at 7c87839 on R13's base stages,
-  stopped once sign-off began, then sign-off of `slack`, `electrical`, `clocks` and
-  `antenna`: clocks closed (worst register clock pin 85.54 ps), antenna clean, 26 slew
-  pins left.
-- T5 (`runs/t3_t5_eco_sizing.rst`): the ECO round of commit 4ea163e on 8 threads from a
-  copy of R13's base database. Its sign-off of `slack`, `electrical`, `clocks` and
-  `antenna` passes every item: setup +0.526 ns, hold +0.044 ns, no pin over a slew,
-  capacitance or fanout limit (worst slew 0.549 ns), worst register clock pin 83.73 ps.
-  A full sign-off run on T5's layout, without `--record`, passed 29 checks, DRC and LVS
-  included, and failed only `record`, whose figures in `runs/signoff.csv` are R13's.
-  The project's own checks and the views were not run on T5.
+- RC correlation (requirement 4): 41.5% of the 9,032 nets over 100 um are within 10% of
+  their extracted capacitance against the 90% asked, while all 200 worst paths are
+  within 5%. Per-layer values cannot follow the coupling of the dense nets, and five
+  tables of three kinds were tried (record `runs/rc_correlation_attempts.rst`).
+- The hand-off views' timing check: `make views` wrote and read back all eight views,
+  but `write_timing_model` drops the derates, so the models' input setup and hold
+  values are up to 0.382 ns optimistic against sign-off (implementation note, section
+  Hand-off views).
 
-No build of this commit from an empty folder has been made yet, so `make signoff` here
-has not been run to its end, and the electrical and clock rows have left
-`signoff/pending` on the strength of R14 and T5. The commit after T5 (2425033) adds
-delay cells for any hold endpoint that the shift round's repair leaves, which T4 needed
-(-0.355 ns in `shift`) and T5 did not.
-
-In release 1.0, of the project's own checks, RC correlation stays open: 41.5% of the long nets are
-within 10% of their extracted capacitance against the 90% that requirement 4 asks,
-while all 200 worst paths are within 5%. Per-layer values cannot follow the coupling
-of the dense nets, and five tables of three kinds were tried. `make views` wrote and
-read back all eight hand-off views. Their timing check fails because
-`write_timing_model` drops the derates, so the models' input setup and hold values are
-up to 0.398 ns optimistic against sign-off (implementation note, section Hand-off
-views). Every miss stands in `signoff/pending` with its figure and cause.
+Release 1.0 (commit 67b2946, build R13, record `runs/r13_release.rst`) ended
+`SIGNOFF OPEN` with `electrical` (214 pins over the 0.6 ns slew limit at the slow
+corner) and `clocks` (2 register clock pins at 158.57 ps) open. Between the two releases
+only the ECO round changed (`flow/eco.tcl`, `flow/eco_fixes.tcl`, `flow/eco_place.tcl`;
+implementation note, section ECO round): every new cell goes into a free row gap found
+before legalizing, drivers are sized only where the wider cell fits, antenna diodes go
+beside the gate that they protect, resized cells that legalizing moved far keep their
+old size, three rounds of fixes run before the shift round, and the shift round adds
+delay cells for any hold endpoint that its repair leaves. The trials on the way are in
+`runs/runs.rst` (R14, T1 to T5).
 
 RTL freeze: the RTL is frozen at commit 81f9ce6, the last change to `rtl/`, made for
 the sign-off `rtl` check (run R04). The outline is fixed from the first pass to GDS
@@ -66,32 +56,34 @@ R06) before the grid was moved out of the channels, and has not been tried since
 
 ## Targets and measured results
 
-All figures are from R13 unless the run column says otherwise. R13 repeated R12's
-figure for every check but DRC.
+All figures are from R16 unless the run column says otherwise. R16's base stages
+repeated R13's figures, and its ECO round repeated trial T5's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.018 ns (the output unit's clock-gate enable), no endpoint below zero; the SRAM read paths at +0.594 ns or more (R08: -0.136 ns) | R13 |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.013 ns at the fast corner, +0.160 ns at the slow corner, both modes | R13 |
-| Scan shift at 25 MHz | no negative slack | setup +5.551 ns, hold +0.013 ns, recovery +34.4 ns on the reset bypass under the 37.7 ns bound | R13 |
-| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R13 |
-| Slew, capacitance, fanout | Liberty and 0.6 ns | 214 pins over 0.6 ns at the slow corner (worst 1.121 ns), 12 at the typical corner (3 on SRAM pins against their own limits) and 1 SRAM pin at the fast corner; no capacitance or fanout miss | R13 |
-| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | 2 of 8,600 pins at 158.57 ps; every SRAM clock ahead of its capture flops (29 ps at the closest, fast corner) | R13 |
-| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.7% after the ECO round | R13 |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R13 |
-| Static IR drop | 2.5% per rail | 0.91% on VDD and 0.42% on VSS at the workload's 98.5 mW, fed at the TopMetal1 pins (`ir` passes) | R13 |
-| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal2 39.73%, Metal3 41.30%, Activ 37.47%; R12 missed at Metal2 34.01%); LVS matches every pin, SRAMs as black boxes | R13 |
-| Idle power | at most 15% of load | 4.09% (4.798 mW idle against 117.327 mW, typical corner, extracted) | R13 |
-| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R13 |
-| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets; 200 of 200 paths (func) | R13 |
-| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | none below; margins 4.92, 2.45 and 2.17 ns from R09's data, worst losses 4.32, 1.96 and 1.95 ns | R13 |
-| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R13 |
+| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.526 ns (the output unit's clock-gate enable), no endpoint below zero; the SRAM read paths at +0.640 ns or more (R08: -0.136 ns) | R16 |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.044 ns at the fast corner, +0.155 ns at the slow corner, both modes | R16 |
+| Scan shift at 25 MHz | no negative slack | setup +5.539 ns, hold +0.044 ns, recovery +34.2 ns on the reset bypass under the 37.7 ns bound | R16 |
+| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R16 |
+| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.549 ns at the slow corner (pixel reset tree), worst capacitance 56.24 fF (RB0's `A_DOUT[25]`, limit 64 fF) | R16 |
+| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 83.73 ps; every SRAM clock ahead of its capture flops (31 ps at the closest, fast corner) | R16 |
+| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.85% after the ECO round | R16 |
+| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R16 |
+| Static IR drop | 2.5% per rail | 0.99% on VDD and 0.44% on VSS at the workload's 98.5 mW, fed at the TopMetal1 pins (`ir` passes) | R16 |
+| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal2 39.60%, Metal3 41.15%, Activ 37.48%); LVS matches every pin, SRAMs as black boxes | R16 |
+| Idle power | at most 15% of load | 4.03% (4.728 mW idle against 117.342 mW, typical corner, extracted) | R16 |
+| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R16 |
+| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets (open); 200 of 200 paths (func) | R16 |
+| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | none below; margins 4.92, 2.45 and 2.17 ns from R09's data, worst losses 4.19, 1.96 and 1.95 ns | R16 |
+| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R16 |
 | Cell count | about 32,000 | 37,515 logic cells at STEP_COUNT 4 (the specification's planned size, corrected from the first synthesis) | R01 |
-| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants and coverage pass (two survivors, caught by the white-box check, see Notes) | R13 |
-| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R13 |
+| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R16 |
+| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R16 |
 
-Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R13's report
-excerpts in `runs/r13/`.
+Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R16's report
+excerpts in `runs/r16/` (worst slack per mode, corner and check; every timing,
+electrical, clock and antenna item; DRC and density; the global route's congestion; the
+check lines of sign-off and the own checks; the views' timing check).
 
 ## Test command
 
@@ -108,9 +100,9 @@ database. It takes about 20 minutes on 15 cores.
 `make signoff` builds every stage to GDS, runs the ECO round, then the sign-off command
 with `--record`, the project's own checks (`make own-checks`) and the hand-off views
 (`make views`: GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views`).
-It took about four hours on 8 threads for R12 (synthesis to the routed database 70
-minutes, the ECO round 84, sign-off 75) and about five for R13, which shared the
-machine with other runs (91, 103 and 92 minutes). It runs outside CI.
+It took four hours on 8 threads for R16 (synthesis to the routed database 61 minutes,
+the ECO round 74, sign-off 86, own checks and views 18), and about five for R13, which
+shared the machine with other runs. It runs outside CI.
 
 ## Tools
 

@@ -12,8 +12,8 @@ also carries the technology set-up that later blocks on this kit inherit.
 
 ![Layout](runs/ric_top_layout.png)
 
-The sign-off command signs the design off: **release 1.1** is the commit that
-brings R16's records and `runs/signoff.csv`. Its figures, in the table below, come from the release build R16
+The sign-off command signs the design off: **release 1.1** is commit d24a61c,
+which brings R16's records and `runs/signoff.csv`. Its figures, in the table below, come from the release build R16
 (record `runs/r16_release.rst`): `make signoff` on 8 threads in a clean clone of commit
 be395af, with an empty build folder and the locked files beside it, which ended
 `SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt, levels, faults,

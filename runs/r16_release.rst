@@ -118,6 +118,19 @@ because ``write_timing_model`` drops the derates; without derates the models agr
 sign-off within 51 ps, and the derated outputs within 39 ps. Both misses stand in
 ``signoff/pending`` with their causes, and ``make signoff`` exits with status 2 on them.
 
+Sign-off at the release commit
+------------------------------
+
+A second ``signoff run -j 7`` on R16's layout, in the same clone brought to commit
+dae8b92 (records and documents only since be395af), on a folder of its own, 06:30 to
+07:50 (check lines in ``r16/release_check_summary.txt``)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ric_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` compared the run's figures with those that R16 wrote to ``runs/signoff.csv``
+and every item passed. A CI run shared the machine for its first 25 minutes.
+
 What stays open
 ---------------
 

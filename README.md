@@ -22,7 +22,8 @@ record`. Every check passed, in both modes at all three corners: `slack` (setup
 fanout limit), `clocks` (worst register clock pin 83.73 ps), antenna, DRC with every
 deck and the density deck, LVS, IR drop, the netlist checks, bench, mutants and
 coverage. The commits after be395af change records and documents only, so their stage
-inputs are R16's.
+inputs are R16's. A second sign-off run on R16's layout at commit dae8b92 compared
+the figures with `runs/signoff.csv` and ended `SIGNOFF PASS ric_top: 30 passed`.
 
 Two of the project's own checks stay open, and `make signoff` exits with status 2 on
 them; both stand in `signoff/pending` with their figures and causes:

@@ -288,10 +288,13 @@ apart on Metal2's 0.48 um grid, less 0.42 um on each side, and come within 0.12 
 the strips on Metal3's 0.42 um grid. ``density_fill`` pairs the width and height lists
 entry by entry and tries the pairs in order, largest first. The release build R13 is
 the first run with these shapes; its record gives the densities. Metal1, Metal4 and
-Metal5 keep the lists of run A2. On Metal1 and Metal5 their width list has four
-entries and their height list three, so ``density_fill`` reads one pair past the end of
-the height list; what it places for that pair was not checked, and both layers passed
-the density deck in R09 and R12 as they are. The kit's
+Metal5 take 5 x 2, 3 x 1.5, 2 x 1 and 1 x 1 um shapes. Up to release 1.1 (run R16)
+their side list had three entries against four lengths, so on Metal1 and Metal5
+``density_fill``, which pairs as many entries as the width list holds, read one entry
+past the end of the height list, and on Metal4 it left the 1 um length out. The
+platform check now fails on lists of unequal length (seen failing on a copy of the
+platform with Metal1's height list cut to three entries); the release 1.2 record gives
+the densities with the matched lists. The kit's
 density deck gave the figures below on the test block, with 0.6 um on every layer, and
 on the release build R09 of ``ric_top``, with the denser Metal2 and Metal3 fill and the
 decaps. R09 also had Activ at 37.48% (35 to 55%) and no DRC marker.

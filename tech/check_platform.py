@@ -78,6 +78,10 @@ def main():
     for layer in TRACK_LAYERS:
         shapes = fill[layer]["non-opc"]
         sizes = shapes["width"] + shapes["height"]
+        # density_fill pairs the lists entry by entry over the width list and reads past
+        # the end of a shorter height list.
+        report.check(len(shapes["width"]) == len(shapes["height"]),
+                     f"{layer} fill has {len(shapes['width'])} widths and {len(shapes['height'])} heights")
         report.check(all(FILL_SIZE[0] <= size <= FILL_SIZE[1] for size in sizes),
                      f"{layer} fill sizes {sizes} leave {FILL_SIZE[0]} to {FILL_SIZE[1]} um")
         report.check(min(shapes["space_to_fill"], shapes["space_to_non_fill"]) >= FILL_SPACE,

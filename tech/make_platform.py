@@ -160,9 +160,13 @@ def fill_rules(kit_fill):
             pairs = [(l, s) for s in DENSE_SHORT for l in DENSE_LONG if l >= s]
             long, short = [l for l, _ in pairs], [s for _, s in pairs]
         else:
-            # Unchanged since run A2. On Metal1 and Metal5 the length list has one entry
-            # more than the side list; the extra entry was never checked on its own.
-            long, short = [5.0, 3.0, 2.0, 1.0], [2.0, 1.5, 1.0]
+            # Lengths and sides pair entry by entry: 5 x 2, 3 x 1.5, 2 x 1 and 1 x 1 um.
+            # Up to release 1.1 the side list lacked its last entry, so that density_fill
+            # read past the end of it for the 1 um length on Metal1 and Metal5 and left
+            # the 1 um length out on Metal4 (it pairs only as many entries as the width
+            # list holds). The 1 um square is the smallest shape that Metal2 and Metal3
+            # already place.
+            long, short = [5.0, 3.0, 2.0, 1.0], [2.0, 1.5, 1.0, 1.0]
         fill["width"], fill["height"] = (long, short) if layer in HORIZONTAL else (short, long)
         fill["space_to_fill"] = DENSE_FILL.get(layer, FILL_SPACE)
         fill["space_to_non_fill"] = DENSE_FILL.get(layer, FILL_SPACE)

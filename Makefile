@@ -16,6 +16,7 @@ include flow/flow.mk
 include tb/tb.mk
 include scripts/scripts.mk
 include flow/views.mk
+include flow/integration.mk
 
 # CONTINUOUS INTEGRATION
 # Model, platform and bench first, then the flow through global placement with its
@@ -40,6 +41,8 @@ signoff: finish eco
 	signoff run $(SIGNOFF_CONFIG) --record -j 8 --out $(SIGNOFF_OUT)/ric_top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) integration-floorplan || status=1; \
+	$(MAKE) antenna-strict || status=1; \
 	exit $$status
 
 # HAND-OFF

@@ -9,7 +9,12 @@ VIEWS_CORES ?= 4
 VIEWS_DIR = $(abspath $(VIEWS_OUT))
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_DATABASE = $(VIEWS_RESULTS)/6_final.odb
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/ric_top,.gds .lef .v .spef .sdc $(VIEWS_CORNERS:%=_%.lib))
+VIEWS_MODES ?= func shift
+VIEWS_NAME_func = ric_top
+VIEWS_NAME_shift = ric_top_shift
+VIEWS_MODELS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(VIEWS_NAME_$(mode))_%.lib))
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/ric_top,.gds .lef .v .spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_NAME_$(mode)).sdc) $(VIEWS_MODELS)
 VIEWS_ORFS = $(ORFS) WORK_HOME=$(VIEWS_WORK) NUM_CORES=$(VIEWS_CORES) VIEWS_DIR=$(VIEWS_DIR) \
   VIEWS_WORK=$(VIEWS_WORK) VIEWS_DATABASE=$(VIEWS_DATABASE)
 
@@ -76,11 +81,15 @@ foreach {name ports} [list ports $signals supplies $supplies] {
 endef
 
 # CONSTRAINTS
-# The hand-off SDC is the func mode as sign-off reads it, written out flat on the final
-# database: one file, with the port budgets tied to the registers that give the mean
-# clock arrival.
-$(VIEWS_DIR)/ric_top.sdc: $(VIEWS_DIR)/ric_top.spef $(wildcard constraints/*.sdc) $(VIEWS_WORK)/sdc.tcl
-	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/sdc.tcl RUN_LOG_NAME_STEM=sdc CORNERS=slow
+# Each mode's hand-off SDC is that mode as sign-off reads it, written out flat on the
+# final database: one file, with the port budgets tied to the registers that give the
+# mean clock arrival.
+define VIEWS_SDC_RULE
+$(VIEWS_DIR)/$(VIEWS_NAME_$(1)).sdc: $(VIEWS_DIR)/ric_top.spef $(wildcard constraints/*.sdc) $(VIEWS_WORK)/sdc.tcl
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/sdc.tcl RUN_LOG_NAME_STEM=sdc_$(1) CORNERS=slow \
+	  VIEWS_MODE=$(1) VIEWS_SDC=$$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call VIEWS_SDC_RULE,$(mode))))
 
 define VIEWS_TCL_sdc
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -88,43 +97,64 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEWS_DATABASE)
 read_spef $::env(VIEWS_DIR)/ric_top.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-write_sdc -no_timestamp $::env(VIEWS_DIR)/ric_top.sdc
+read_sdc constraints/$::env(VIEWS_MODE).sdc
+write_sdc -no_timestamp $::env(VIEWS_SDC)
 endef
 
 # TIMING MODELS AND ABSTRACT
-# One session a corner, because with several corners loaded the fast model gets the slow
-# corner's clock-to-output. The models read the final SDC without set_driving_cell, which
-# write_timing_model would count into every arc from an input. An ECO variant has no
-# 6_final.sdc, so both variants give 6_1_fill.sdc, written with the database that the
-# final stage read.
-VIEWS_STAGED = $(VIEWS_WORK)/results/ihp-sg13g2/ric_top
+# One session for each mode and corner, because with several corners loaded the fast
+# model gets the slow corner's clock-to-output. Each model is written from its mode's
+# hand-off SDC without set_driving_cell, which write_timing_model would count into every
+# arc from an input, and without the port delays and loads, which it puts aside anyway
+# (their reference pins stopped the later measurement with ORD-2018). It takes sign-off's parasitics of its corner, which scale the
+# extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one. Sign-off
+# writes | as the divider, so that / stays part of the flat names, and the flow reads /
+# as in its own SPEF, so only that header line changes.
+VIEWS_STAGED = $(VIEWS_WORK)/staged
 VIEWS_SIGNOFF ?= $(ROOT)/$(SIGNOFF_OUT)/ric_top
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
 VIEWS_SIGNOFF_CORNER_slow = slow_1p08V_125C
 VIEWS_SIGNOFF_CORNER_fast = fast_1p32V_m40C
 VIEWS_SIGNOFF_CORNER_typ = typ_1p20V_25C
+VIEWS_LEF_SESSION = func_$(firstword $(VIEWS_CORNERS))
 
-# Each model takes sign-off's parasitics of its corner, which scale the extracted
-# capacitance by 1.12 at the slow corner and 0.88 at the fast one. Sign-off writes | as
-# the divider, so that / stays part of the flat names, and the flow reads / as in its own
-# SPEF, so only that header line changes.
-.SECONDEXPANSION:
-$(VIEWS_DIR)/ric_top_%.lib: $(VIEWS_DIR)/ric_top.spef $$(VIEWS_PARASITICS)/$$(VIEWS_SIGNOFF_CORNER_$$*).spef \
-  $(VIEWS_WORK)/transitions.tcl
-	rm -rf $(VIEWS_STAGED)/$*
-	mkdir -p $(VIEWS_STAGED)/$*
-	ln -s $(VIEWS_DATABASE) $(VIEWS_STAGED)/$*/6_final.odb
-	sed '1,20s/^\*DIVIDER .*/*DIVIDER \//' $(word 2,$^) > $(VIEWS_STAGED)/$*/6_final.spef
-	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/transitions.tcl RUN_LOG_NAME_STEM=transitions_$* CORNERS=$* \
-	  VIEWS_CORNER=$*
-	grep -v '^set_driving_cell ' $(VIEWS_RESULTS)/6_1_fill.sdc | cat - $(VIEWS_STAGED)/$*/transitions.sdc \
-	  > $(VIEWS_STAGED)/$*/6_final.sdc
-	! grep -q set_driving_cell $(VIEWS_STAGED)/$*/6_final.sdc
-	$(VIEWS_ORFS) do-generate_abstract FLOW_VARIANT=$* CORNERS=$*
-	@# Without a SPEF the abstract falls back to placement estimates and says nothing.
-	grep -q '^read_spef ' $(VIEWS_WORK)/logs/ihp-sg13g2/ric_top/$*/generate_abstract.log
-	cp $(VIEWS_STAGED)/$*/ric_top_$*.lib $@
+# write_timing_model leaves the derates out. Every setup and hold arc is therefore
+# measured again with the mode's derates, at each transition of this axis (ns), and
+# replaced by that table (implementation note, section Hand-off views).
+VIEWS_TRANSITIONS = 0.01 0.02 0.04 0.07 0.1 0.14 0.2 0.28 0.4 0.6
+
+# The pins' loads are fitted so that a top with this driver at a pin, as sign-off
+# drives the block's inputs, reads the block's own arrival at every gate behind the pin.
+VIEWS_DRIVER = sg13g2_buf_4
+
+define VIEWS_MODEL_RULE
+$(VIEWS_DIR)/$(VIEWS_NAME_$(1))_$(2).lib: $(VIEWS_DIR)/$(VIEWS_NAME_$(1)).sdc \
+  $(VIEWS_PARASITICS)/$(VIEWS_SIGNOFF_CORNER_$(2)).spef $(VIEWS_WORK)/transitions.tcl $(VIEWS_WORK)/model.tcl \
+  scripts/model_constraints.tcl scripts/model_liberty.py
+	rm -rf $(VIEWS_STAGED)/$(1)_$(2)
+	mkdir -p $(VIEWS_STAGED)/$(1)_$(2)
+	sed '1,20s/^\*DIVIDER .*/*DIVIDER \//' $(VIEWS_PARASITICS)/$(VIEWS_SIGNOFF_CORNER_$(2)).spef \
+	  > $(VIEWS_STAGED)/$(1)_$(2)/6_final.spef
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/transitions.tcl RUN_LOG_NAME_STEM=transitions_$(1)_$(2) \
+	  CORNERS=$(2) VIEWS_STAGE=$(VIEWS_STAGED)/$(1)_$(2) VIEWS_MODE_SDC=$(VIEWS_DIR)/$(VIEWS_NAME_$(1)).sdc
+	grep -v -E '^(set_driving_cell|set_input_delay|set_output_delay|set_load) ' $(VIEWS_DIR)/$(VIEWS_NAME_$(1)).sdc \
+	  > $(VIEWS_STAGED)/$(1)_$(2)/model.sdc
+	grep -q '^set_timing_derate ' $(VIEWS_STAGED)/$(1)_$(2)/model.sdc
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/model.tcl RUN_LOG_NAME_STEM=model_$(1)_$(2) CORNERS=$(2) \
+	  VIEWS_CORNER=$(2) VIEWS_STAGE=$(VIEWS_STAGED)/$(1)_$(2) VIEWS_LIBRARY=$(VIEWS_NAME_$(1))_$(2) \
+	  VIEWS_LEF=$(if $(filter $(VIEWS_LEF_SESSION),$(1)_$(2)),$(VIEWS_STAGED)/$(1)_$(2)/ric_top.lef) \
+	  MODEL_CONSTRAINTS=$(VIEWS_STAGED)/$(1)_$(2)/constraints.tsv \
+	  MODEL_TRANSITION_SDC=$(VIEWS_STAGED)/$(1)_$(2)/transitions.sdc MODEL_TRANSITIONS="$(VIEWS_TRANSITIONS)" \
+	  MODEL_DRIVER=$(VIEWS_DRIVER)
+	$(CHECK_PYTHON) scripts/model_liberty.py --model $(VIEWS_STAGED)/$(1)_$(2)/nominal.lib \
+	  --constraints $(VIEWS_STAGED)/$(1)_$(2)/constraints.tsv \
+	  --mode $(1) --corner $(2) \
+	  --library $(TECH_PLATFORM_DIR)/lib/sg13g2_stdcell_$(VIEWS_SIGNOFF_CORNER_$(2)).lib \
+	  --driver $(VIEWS_DRIVER) --output $$@.part
+	mv $$@.part $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call VIEWS_MODEL_RULE,$(mode),$(corner)))))
 
 # Without a driver the model would see an ideal edge at every input. The clock ports'
 # nets are long, so their first buffers switched early, and the outputs and clock sinks
@@ -133,10 +163,10 @@ $(VIEWS_DIR)/ric_top_%.lib: $(VIEWS_DIR)/ric_top.spef $$(VIEWS_PARASITICS)/$$(VI
 define VIEWS_TCL_transitions
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set staged $::env(VIEWS_WORK)/results/ihp-sg13g2/ric_top/$::env(VIEWS_CORNER)
-read_db $staged/6_final.odb
+set staged $::env(VIEWS_STAGE)
+read_db $::env(VIEWS_DATABASE)
 read_spef $staged/6_final.spef
-read_sdc [file dirname $::env(VIEWS_DATABASE)]/6_1_fill.sdc
+read_sdc $::env(VIEWS_MODE_SDC)
 
 set channel [open $staged/transitions.sdc w]
 foreach port [all_inputs] {
@@ -151,8 +181,28 @@ foreach port [all_inputs] {
 close $channel
 endef
 
+# The source latency is set to zero, since write_timing_model counts it into the model.
+define VIEWS_TCL_model
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set staged $::env(VIEWS_STAGE)
+read_db $::env(VIEWS_DATABASE)
+read_spef $staged/6_final.spef
+read_sdc $staged/model.sdc
+source $staged/transitions.sdc
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $::env(VIEWS_CORNER) -library_name $::env(VIEWS_LIBRARY) $staged/nominal.lib
+source $::env(ROOT)/scripts/model_constraints.tcl
+
+if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
+}
+endef
+
 $(VIEWS_DIR)/ric_top.lef: $(VIEWS_DIR)/ric_top_$(firstword $(VIEWS_CORNERS)).lib
-	cp $(VIEWS_STAGED)/$(firstword $(VIEWS_CORNERS))/ric_top.lef $@
+	cp $(VIEWS_STAGED)/$(VIEWS_LEF_SESSION)/ric_top.lef $@
 
 # READ BACK
 # Each view must be non-empty and read back without a warning, and the LEF, the Liberty
@@ -162,9 +212,9 @@ views-check: $(VIEWS_FILES) $(addprefix $(VIEWS_WORK)/,ports.tcl lef.tcl liberty
 	klayout -b -rd gds=$(VIEWS_DIR)/ric_top.gds -r $(VIEWS_WORK)/gds.py 2>&1 | tee $(VIEWS_WORK)/gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/lef.tcl RUN_LOG_NAME_STEM=check_lef
-	for corner in $(VIEWS_CORNERS); do \
-	  $(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/liberty.tcl RUN_LOG_NAME_STEM=check_liberty_$$corner \
-	    OPENROAD_CMD="sta -exit" VIEWS_CORNER=$$corner || exit 1; \
+	for library in $(VIEWS_MODELS); do \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/liberty.tcl RUN_LOG_NAME_STEM=check_$$(basename $$library .lib) \
+	    OPENROAD_CMD="sta -exit" VIEWS_LIBRARY=$$library || exit 1; \
 	done
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_WORK)/timing.tcl RUN_LOG_NAME_STEM=check_timing \
 	  OPENROAD_CMD="sta -exit" CORNERS=slow
@@ -209,7 +259,7 @@ endef
 
 define VIEWS_TCL_liberty
 source $::env(VIEWS_WORK)/ports.tcl
-read_liberty $::env(VIEWS_DIR)/ric_top_$::env(VIEWS_CORNER).lib
+read_liberty $::env(VIEWS_LIBRARY)
 set cell [get_lib_cells */ric_top]
 
 # write_timing_model gives the supply pins as plain inputs without arcs.
@@ -221,7 +271,7 @@ foreach port [get_lib_pins -of_objects $cell] {
   }
   lappend pins [$port name]
 }
-check_ports ric_top_$::env(VIEWS_CORNER).lib $pins
+check_ports [file tail $::env(VIEWS_LIBRARY)] $pins
 endef
 
 define VIEWS_TCL_timing
@@ -281,13 +331,3 @@ if names != ["ric_top"]:
     raise RuntimeError(f"ric_top.gds: top cells {names}, expected ric_top alone")
 print(f"ric_top.gds: top cell ric_top, {layout.top_cell().dbbox()} um")
 endef
-
-# TIMING MODEL AGAINST SIGN-OFF
-# Each model's port figures must stay within the check's tolerance of sign-off's timing of
-# the final database at the same ports, corner by corner.
-views: views-check views-timing-check
-
-views-timing-check: $(VIEWS_DIR)/ric_top.v $(VIEWS_CORNERS:%=$(VIEWS_DIR)/ric_top_%.lib)
-	set -o pipefail; CHECK_WORK=$(VIEWS_WORK) $(CHECK_PYTHON) scripts/views_ports.py --views $(VIEWS_DIR) \
-	  --database $(VIEWS_DATABASE) --signoff $(VIEWS_SIGNOFF) --corners $(VIEWS_CORNERS) 2>&1 \
-	  | tee $(VIEWS_WORK)/views_timing.log

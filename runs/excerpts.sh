@@ -4,9 +4,9 @@ S=$1; F=$2; O=$3; mkdir -p $O
 {
 echo "Worst slack by mode, corner and check, cut by runs/excerpts.sh from $S/timing/MODE/CORNER/sta.tsv"
 echo
-printf "%-6s %-16s %-6s %10s  %s\n" mode corner check slack_ns endpoint
+printf "%-6s %-16s %-8s %10s  %s\n" mode corner check slack_ns endpoint
 for m in func shift; do for c in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do for k in setup hold recovery removal; do
-  awk -F'\t' -v k=$k '$1=="slack" && $3==k {if (min==""||$5<min) {min=$5; e=$6}} END {if (min!="") printf "%s %s\n", min, e}' $S/timing/$m/$c/sta.tsv | while read v e; do printf "%-6s %-16s %-6s %10.3f  %s\n" $m $c $k $v "$e"; done
+  awk -F'\t' -v k=$k '$1=="slack" && $3==k {if (min==""||$5<min) {min=$5; e=$6}} END {if (min!="") printf "%s %s\n", min, e}' $S/timing/$m/$c/sta.tsv | while read v e; do printf "%-6s %-16s %-8s %10.3f  %s\n" $m $c $k $v "$e"; done
 done; done; done
 } > $O/worst_slack.txt
 echo "Last congestion report of global routing, cut by runs/excerpts.sh from 5_1_grt.log" > $O/global_route_congestion.txt

@@ -17,6 +17,7 @@ include tb/tb.mk
 include scripts/scripts.mk
 include flow/views.mk
 include flow/integration.mk
+include flow/views_check.mk
 
 # CONTINUOUS INTEGRATION
 # Model, platform and bench first, then the flow through global placement with its
@@ -42,8 +43,9 @@ signoff: finish eco
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) integration-floorplan || status=1; \
+	$(MAKE) integration-timing || status=1; \
 	$(MAKE) antenna-strict || status=1; \
 	exit $$status
 
 # HAND-OFF
-views: views-check
+views: views-check views-timing-check

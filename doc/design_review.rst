@@ -165,3 +165,21 @@ covers it. Bench runs are named as in the verification plan.
      - A designed tree per domain after global placement, with sized drivers, kept out
        of repair (``dont_touch``). Antenna diodes are still allowed on it.
      - Run R11, slack sign-off on the release build R12.
+   * - C5
+     - The hand-off timing models leave the 5% derates out, because
+       ``write_timing_model`` puts them aside. A top closed on them reads an input's
+       setup as 1.00 D - 1.00 C where sign-off reads 1.05 D - 0.95 C, up to 0.382 ns
+       optimistic at the slow corner (``apb_addr[9]``, release 1.1). A top's derates
+       cannot repair it, since they do not reach check arcs, and a library scaled by one
+       factor stays 0.10 C optimistic. A lumped pin load also misreads the long port nets
+       (``clk_apb``, 164 fF), which put the APB outputs up to 40 ps late in the model, so
+       optimistic for hold.
+     - high
+     - Every setup and hold arc is measured again with sign-off's derates, checked
+       against the model's own value without them, and written as a table over the
+       input transition. Pin loads are fitted to the first-stage arrivals of the block's
+       own timing behind the strongest and weakest allowed drivers. Delay arcs and clock
+       insertion stay nominal for the top's derates (implementation note, section
+       Hand-off views).
+     - ``make views-timing-check`` (both modes, three corners, no figure optimistic) and
+       ``make integration-timing`` on the integration top, release build R18.

@@ -1059,27 +1059,170 @@ The rules are in ``flow/views.mk``, and each view is one tool command:
 Timing models
 ~~~~~~~~~~~~~
 
+Each mode (``func`` and ``shift``) and corner gets its own model, written in a session
+of its own: ``ric_top_slow.lib``, ``ric_top_fast.lib`` and ``ric_top_typ.lib`` for
+``func``, and ``ric_top_shift_*.lib`` for ``shift``. A model is built in three steps.
+
+1. ``write_timing_model`` on the final database, with sign-off's SPEF of the corner,
+   the mode's hand-off SDC and the input transitions below. This gives the pins, their
+   capacitance, the clock-to-output arcs (tables over the output load) and the clock tree
+   paths, all nominal. These stay as written, because a top applies its own 5% cell and
+   net derates to them, as sign-off does to the block's cells.
+2. ``scripts/model_constraints.tcl`` measures every setup and hold arc again in the same
+   session, the way ``write_timing_model`` measures them (an unclocked zero arrival at
+   the port, and for each path end that a clock captures, data delay less clock latency
+   plus the register's check for setup, the reverse for hold, the worst end per data
+   edge, clock edge and check). It does so twice. Without derates, at the transitions the
+   model was written with, every value must equal the model's own within 0.1 ps, which
+   proves that the two measure the same arcs (they agreed within 0.005 ps on all 518
+   arcs of every model of R17). With the mode's derates (late data against early clock
+   for setup, late clock against early data for hold, 5% on cells and nets), it measures
+   each arc at ten input transitions from 0.01 to 0.6 ns.
+3. ``scripts/model_liberty.py`` replaces each scalar setup and hold arc by the derated
+   table over ``constrained_pin_transition``, with 2 ps added to every value for the
+   interpolation between points, and gives each input pin a capacitance range (below).
+   The Liberty says that it is generated, and by what.
+
+The method holds for every arc, not only for the worst, for these reasons:
+
+- A setup or hold arc of the model is what the top adds to its own data arrival at the
+  pin and compares with its own clock arrival at the clock pin. With the derated value in
+  the arc, the top's check is sign-off's check of the same path (1.05 times the data
+  delay inside the block less 0.95 times the clock latency inside it, plus the
+  register's check) once the top adds its own path to the pins. The top's derates do not
+  reach a check arc (``set_timing_derate -cell_check`` is not among sign-off's
+  derates), so nothing is counted twice.
+- A library scaled by one factor would give 1.05 D - 1.05 C, still 0.10 C optimistic,
+  and no net derate. The derates therefore go only into the check arcs.
+- The arc is the worst over every register that the input reaches and over both data
+  edges, as in ``write_timing_model``. Clock reconvergence credit does not arise, since
+  the data starts at a port.
+- Arcs from inputs whose bound is a maximum delay without clock latency (the resets and
+  ``scan_in[7]``) leave the clock latency out of the derated value (1.05 times the data
+  delay plus the register's recovery or setup). A top applies the same bound without
+  latency, so an arc that kept the latency would be optimistic by it (2.150 ns on
+  ``rst_pix_n`` at the slow corner, before this was changed).
+- The clock uncertainty stays out of the models. A top sets its own (integration note,
+  section Timing models).
+
+A top computes its driver's delay into a model pin as one lumped load. Several input
+nets of the block are long (``clk_apb`` 164 fF, ``pix_data[67]`` 214 fF), and on them the
+lumped delay and the ideal edge that the model starts from differed from the block's
+own timing by up to 40 ps (``clk_apb`` on the base database of R17, clock-to-output of
+the APB outputs too late in the model, which is optimistic for hold). The model session
+therefore measures, without derates, the arrival after the first
+stage of every input net (the outputs of each gate on the net, or the register or SRAM
+pin itself), once from the model's ideal edge and once behind each reference driver.
+The Liberty writer turns the differences into lumped loads by a sweep of each driver in
+OpenSTA, and writes them as ``rise_capacitance_range`` and ``fall_capacitance_range``:
+
+- Data pins take their early load from ``sg13g2_buf_8``, the strongest driver allowed,
+  and their late load from ``sg13g2_buf_2``, the weakest. A stronger driver sees less
+  of a long net, so a top with any driver in that range reads every first stage no
+  later in early analysis, and no earlier in late analysis, than the block's own timing.
+- Clock pins take both ends from ``sg13g2_buf_4``, whose transition the clock-to-output
+  and clock tree arcs already hold. ``write_timing_model`` keeps only the late
+  clock-to-output delay, which a top also uses in early analysis, where the block's own
+  early arrival is up to a few picoseconds smaller (9 ps on ``out_data[55]`` at the slow
+  corner). The largest such gap over all outputs therefore comes off the clock pins'
+  early delay before the fit, so that output hold is never read optimistic.
+- Every fit takes 1 ps more delay at the late end and 1 ps less at the early end.
+- The ``capacitance`` attribute keeps ``write_timing_model``'s value, the pin's whole
+  net.
+
+Further points:
+
 - With several corners loaded in one session, the fast model would get the slow
-  corner's clock-to-output and hide hold misses at the top. Each corner therefore runs
-  ``do-generate_abstract`` with ``CORNERS`` set to it alone, in a folder of its own under
-  ``build/views/work``.
+  corner's clock-to-output and hide hold misses at the top. Each mode and corner runs in
+  a folder of its own under ``build/views/work/staged``.
 - Each model reads sign-off's SPEF of its corner, in which the extracted capacitance is
   scaled by 1.12 at the slow corner and 0.88 at the fast one. Sign-off writes ``|`` as
-  the hierarchy divider, so the rule changes only that header line to the ``/`` that the
-  flow reads. With the nominal SPEF the R09 models were early against sign-off at the
-  slow corner and late at the fast one.
+  the hierarchy divider, so the rule changes only that header line to ``/``.
 - ``write_timing_model`` counts the SDC's input driver into the arcs. On the fast model
   of run A2, keeping ``set_driving_cell`` made the clock-to-output arcs 17 to 75 ps longer
   and moved the setup and hold constraints by up to 69 ps. The driver is therefore left
-  out.
-- Without a driver the model sees an ideal edge at every input. The clock ports' nets
-  are long (132 fF behind ``clk_apb``), so their first buffers switched early, and the R09
-  models gave the outputs and clock sinks 30 to 70 ps early at the slow corner. Each
-  model now gets a ``set_input_transition`` at every input, the slew that the SDC's
-  sg13g2_buf_4 gives there at that corner, computed in a session of its own on the same
-  SPEF.
-- The abstract step falls back to placement estimates without a message when it finds
-  no SPEF, so the rule stops unless its log shows ``read_spef``.
+  out, and so are the port delays and loads, which ``write_timing_model`` puts aside
+  anyway (their reference pins stopped the later measurement with ORD-2018).
+- Without a driver the model sees an ideal edge at every input. Each model gets a
+  ``set_input_transition`` at every input, the slew that sg13g2_buf_4 gives there at
+  that corner, measured in a session of its own on the same SPEF.
+- The ``shift`` models come from ``ric_top_shift.sdc`` (both clocks at 40 ns,
+  ``scan_en`` and ``scan_mode`` held at 1). Their setup and hold arcs cover the same
+  registers as in ``func``, since the scan flops' data and scan pins are both checked
+  whatever ``scan_en`` holds, with the shift period's reset bound.
+
+Figures outside the check's limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views timing check (``make views-timing-check``, below) fails on any model figure
+better than flat timing and on any more than 50 ps worse, except the figures listed
+here. Each is pessimistic, because a pin's load range must serve every driver from
+sg13g2_buf_8 to sg13g2_buf_2, and on a long port net these two see very different
+loads (section Timing models). The net's capacitance is given at the slow corner. On
+these nets the top may time the block flat instead of with the model, or buffer them
+at the top with a driver close to sg13g2_buf_4.
+
+.. list-table:: Port figures listed for the views timing check
+   :header-rows: 1
+   :widths: 10 10 18 10 52
+
+   * - mode
+     - corner
+     - port
+     - check
+     - reason
+   * - ``*``
+     - ``*``
+     - ``pix_data[*]``
+     - hold
+     - port nets of 20 to 223 fF (``pix_data[67]``), load range fitted to sg13g2_buf_8
+       and sg13g2_buf_2, so a weaker driver reads hold early by up to 0.32 ns on
+       ``pix_data[72]`` (sg13g2_buf_2 in the integration top)
+   * - ``*``
+     - ``*``
+     - ``pix_data[*]``
+     - setup
+     - as for hold, up to 0.08 ns on ``pix_data[67]`` and ``pix_data[72]``
+   * - ``*``
+     - ``*``
+     - ``pix_sol``
+     - ``*``
+     - port net of 143 fF, load range fitted to sg13g2_buf_8 and sg13g2_buf_2
+   * - ``*``
+     - ``*``
+     - ``pix_eol``
+     - ``*``
+     - port net of 130 fF, load range fitted to sg13g2_buf_8 and sg13g2_buf_2
+   * - ``*``
+     - ``*``
+     - ``pix_sof``
+     - ``*``
+     - port net of 120 fF, load range fitted to sg13g2_buf_8 and sg13g2_buf_2
+   * - ``*``
+     - ``*``
+     - ``pix_valid``
+     - ``*``
+     - port net of 120 fF, load range fitted to sg13g2_buf_8 and sg13g2_buf_2
+   * - ``*``
+     - ``*``
+     - ``pix_eof``
+     - ``*``
+     - port net of 93 fF, load range fitted to sg13g2_buf_8 and sg13g2_buf_2
+   * - ``*``
+     - ``*``
+     - ``apb_addr[2]``
+     - hold
+     - port net of 15 fF, load range fitted to sg13g2_buf_8 and sg13g2_buf_2
+   * - ``*``
+     - ``*``
+     - ``apb_addr[3]``
+     - hold
+     - port net of 26 fF, load range fitted to sg13g2_buf_8 and sg13g2_buf_2
+   * - ``*``
+     - ``*``
+     - ``apb_wdata[1]``
+     - hold
+     - port net of 16 fF, load range fitted to sg13g2_buf_8 and sg13g2_buf_2
 
 Other views
 ~~~~~~~~~~~

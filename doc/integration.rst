@@ -295,51 +295,49 @@ cycle. In ``shift`` the reset ports keep +34.365 ns of recovery slack against th
 Timing models
 -------------
 
-Each Liberty model is written in a session of its own corner, from sign-off's SPEF of
-that corner, with every input driven at the slew that sg13g2_buf_4 gives there
-(implementation note, section Hand-off views). The models leave the 5% derates out.
-A top's derates reach their delay arcs but not their setup and hold arcs, so every
-input reads optimistic by about 5% of its data delay plus the clock latency. Until the
-models carry the derates, the top must tighten each input's setup and hold by the
-differences below. They are the R12 models' figures less sign-off's own timing of the
-same ports at the slow corner, the worst of each group:
+There is one Liberty model for each mode and corner: ``ric_top_slow.lib``,
+``ric_top_typ.lib`` and ``ric_top_fast.lib`` for ``func``, and ``ric_top_shift_*.lib`` for
+``shift``, with ``ric_top.sdc`` and ``ric_top_shift.sdc`` as the block's own constraints
+of each mode. A top reads the model of the mode and corner that it times, one corner a
+session. The models were made as the implementation note (section Hand-off views)
+describes, and a top uses them as follows:
 
-.. list-table:: Model minus sign-off at the slow corner (R12)
-   :header-rows: 1
-   :widths: 28 10 18 18 26
+- Every setup and hold arc holds sign-off's 5% derates (late data against early clock
+  for setup, the reverse for hold) and 2 ps for interpolation. The top applies its own
+  5% derates on cells and nets, which then reach its own paths and the models'
+  clock-to-output arcs but no check arc. It must not derate checks
+  (``-cell_check``), or the models' derates count twice.
+- The clock-to-output arcs and the clock tree paths are nominal, for the top's derates.
+- The models hold no clock uncertainty. The top sets its own, at least the
+  specification's: 0.22 ns (setup) and 0.05 ns (hold) on ``clk_pix`` and 0.6 ns and
+  0.6 ns on ``clk_apb`` in ``func``, and the same in ``shift`` at 40 ns.
+- The clock pins must be driven with the transition of sg13g2_buf_4 at the pin (0.1 to
+  0.3 ns at the slow corner), since the clock-to-output and clock tree arcs hold it.
+- The data pins may be driven by cells from sg13g2_buf_2 to sg13g2_buf_8 in strength.
+  Their capacitance ranges are fitted to these two drivers on the block's own port
+  nets, so a driver in that range gives no optimistic figure. Outside it, the top must
+  time the block flat.
+- The SPEF view is the flow's nominal extraction. The top must scale its capacitance as
+  sign-off does, by 1.12 at the slow corner and 0.88 at the fast one.
 
-   * - input group
-     - ports
-     - setup (ns)
-     - hold (ns)
-     - port at the worst
-   * - pixel inputs
-     - 101
-     - -0.155
-     - -0.170
-     - ``pix_data[2]``, ``pix_data[72]``
-   * - ``out_ready``
-     - 1
-     - -0.191
-     - -0.116
-     - ``out_ready``
-   * - APB inputs
-     - 19
-     - -0.398
-     - -0.173
-     - ``apb_addr[11]``, ``apb_write``
-   * - scan inputs
-     - 7
-     - -0.160
-     - -0.158
-     - ``scan_in[5]``
+The port budgets count from the mean register clock arrival of each clock, which a
+Liberty model has no pin for. A top therefore references each budget to the clock at the
+block's pin plus the mean arrival of the corner (section Clocks at the ports): an input
+arrives at most budget + mean after the edge at the pin, and an output is needed at
+most budget - mean before the next one. ``integration/func.sdc`` and
+``integration/shift.sdc`` write it so, with the mean as a variable per clock.
 
-The outputs agree within 1 ps, except the APB outputs, which the models give 35 to
-39 ps late. That is optimistic for hold at the top. At the typical and fast corners
-every difference is smaller, at most 0.255 ns (APB setup at the typical corner).
+The reset ports carry no setup or hold arc that a top could close on in ``func``: their
+bound is a maximum delay of 5.0 ns (37.7 ns in ``shift``) from the port to every
+register, without clock latency. The model gives the reset arcs that
+``write_timing_model`` derives from that bound, and the top must keep its own reset
+net within the bound less the delay inside the block (implementation note, section
+Hand-off views, gives the figures).
 
-The SPEF view is the flow's nominal extraction. The top must scale its capacitance as
-sign-off does, by 1.12 at the slow corner and 0.88 at the fast one.
+The models were compared with flat timing of the block (the netlist view with sign-off's
+SPEF, the same derates and uncertainty, sign-off's drivers and loads) in both modes at
+all three corners, and in the integration top with other drivers and loads (section
+Integration top). The implementation note gives the tables.
 
 Resets
 ------
@@ -432,7 +430,16 @@ with the kit's SRAM views (technology set-up, section Views). Three caveats foll
   set-up the kit's main deck flagged off-grid Metal1 pin shapes inside the SRAM's own
   GDS (technology set-up, section Power grid).
 - The SRAM's fast Liberty is characterized at 1.32 V and -55 C, and the standard cells'
-  at 1.32 V and -40 C. The fast corner and the fast model therefore mix temperatures.
+  at 1.32 V and -40 C. The fast corner and the fast models therefore mix temperatures,
+  and this is a limit of the fast corner. At -55 C the SRAM is faster than at -40 C, so
+  its own hold requirements and its clock-to-output are somewhat smaller than at the
+  corner's temperature. The SRAM pins' hold is therefore less certain than the figures
+  say. The closest is ``u_rb0``'s ``A_ADDR[2]`` at +0.051 ns in ``func`` at the fast
+  corner, with a library hold time of 0.257 ns, and every SRAM clock arrives at least
+  31 ps before its earliest capture flop there (``u_lane2``'s reconstruction SRAM, own
+  clock-order check). Both are from run R17. A hold requirement a few picoseconds larger
+  at -40 C would still leave margin on the closest pin, but this has not been
+  characterized.
 - The SRAM's power, and the IR drop that it causes, come from its Liberty and abstract
   only, with its current taken at its pins. The power and IR figures of this note rest
   on them and are estimates. The SRAM's inside is not part of the static drop.

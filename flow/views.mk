@@ -123,9 +123,14 @@ VIEWS_LEF_SESSION = func_$(firstword $(VIEWS_CORNERS))
 # replaced by that table (implementation note, section Hand-off views).
 VIEWS_TRANSITIONS = 0.01 0.02 0.04 0.07 0.1 0.14 0.2 0.28 0.4 0.6
 
-# The pins' loads are fitted so that a top with this driver at a pin, as sign-off
-# drives the block's inputs, reads the block's own arrival at every gate behind the pin.
-VIEWS_DRIVER = sg13g2_buf_4
+# A top drives each pin through a lumped load. The data pins' early and late loads are
+# fitted to the strongest and the weakest driver that a top may use on the block's own
+# port nets, so a top with any driver between them is timed on the safe side. A wider
+# range costs pessimism on the long port nets (integration note, section Timing models).
+# The clock pins are fitted to the driver whose transition the models hold.
+VIEWS_DRIVER_EARLY = sg13g2_buf_8
+VIEWS_DRIVER_LATE = sg13g2_buf_2
+VIEWS_DRIVER_CLOCK = sg13g2_buf_4
 
 define VIEWS_MODEL_RULE
 $(VIEWS_DIR)/$(VIEWS_NAME_$(1))_$(2).lib: $(VIEWS_DIR)/$(VIEWS_NAME_$(1)).sdc \
@@ -145,12 +150,13 @@ $(VIEWS_DIR)/$(VIEWS_NAME_$(1))_$(2).lib: $(VIEWS_DIR)/$(VIEWS_NAME_$(1)).sdc \
 	  VIEWS_LEF=$(if $(filter $(VIEWS_LEF_SESSION),$(1)_$(2)),$(VIEWS_STAGED)/$(1)_$(2)/ric_top.lef) \
 	  MODEL_CONSTRAINTS=$(VIEWS_STAGED)/$(1)_$(2)/constraints.tsv \
 	  MODEL_TRANSITION_SDC=$(VIEWS_STAGED)/$(1)_$(2)/transitions.sdc MODEL_TRANSITIONS="$(VIEWS_TRANSITIONS)" \
-	  MODEL_DRIVER=$(VIEWS_DRIVER)
+	  MODEL_DRIVERS="$(sort $(VIEWS_DRIVER_EARLY) $(VIEWS_DRIVER_LATE) $(VIEWS_DRIVER_CLOCK))"
 	$(CHECK_PYTHON) scripts/model_liberty.py --model $(VIEWS_STAGED)/$(1)_$(2)/nominal.lib \
 	  --constraints $(VIEWS_STAGED)/$(1)_$(2)/constraints.tsv \
 	  --mode $(1) --corner $(2) \
 	  --library $(TECH_PLATFORM_DIR)/lib/sg13g2_stdcell_$(VIEWS_SIGNOFF_CORNER_$(2)).lib \
-	  --driver $(VIEWS_DRIVER) --output $$@.part
+	  --early-driver $(VIEWS_DRIVER_EARLY) --late-driver $(VIEWS_DRIVER_LATE) --clock-driver $(VIEWS_DRIVER_CLOCK) \
+	  --output $$@.part
 	mv $$@.part $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\

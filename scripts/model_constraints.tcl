@@ -6,7 +6,8 @@
 #   value  PASS  PORT  DATA_EDGE  CLOCK_PORT  CLOCK_EDGE  CHECK  TRANSITION  NS  ENDPOINT
 # followed by each input's load for early and late analysis and by the supply pins:
 #   capacitance  PORT  MIN_PF  MAX_PF
-#   boundary  PORT  GATE_PIN  MIN|MAX  EDGE  NS
+#   boundary  PORT  STAGE_PIN  DRIVER  MIN|MAX  EDGE  NS
+#   spread  NS
 #   supply  PIN
 
 proc edge_name { symbol } {
@@ -25,6 +26,12 @@ proc constraint_values { channel pass ports transition } {
         }
         set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
         set latency [$end target_clk_delay]
+        # A bound set without clock latency (the resets, scan_in[7]) is met by the data
+        # delay and the register's check alone. A top applies the same bound, so the
+        # derated arc leaves the latency out.
+        if { $pass eq "derated" && [$end is_path_delay] } {
+          set latency 0.0
+        }
         if { [$end min_max] eq "max" } {
           set check setup
           set value [expr {$delay - $latency + [$end margin]}]
@@ -108,21 +115,60 @@ foreach port [all_inputs] {
   puts $channel [join [list capacitance [get_full_name $port] $low $high] \t]
 }
 
+# OUTPUT SPREAD
+# write_timing_model keeps only the late clock-to-output delay, which a top also uses in
+# early analysis. The largest gap between the late and early arrival at an output's
+# driver comes off the clock pins' early boundary delay, so that output hold is not
+# read optimistic at the top.
+set spread 0.0
+foreach port [all_outputs] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if { [string is double -strict $late] && [string is double -strict $early]
+           && abs($late) < 1e6 && abs($early) < 1e6 } {
+        set spread [expr {max($spread, $late - $early)}]
+      }
+    }
+  }
+}
+puts $channel [join [list spread [format %.6f $spread]] \t]
+
 # BOUNDARY DELAYS
 # A top computes its driver's delay into the model pin as one lumped load, and the model
 # adds what follows from an ideal edge at the pin. On a long port net (the clock ports')
-# that sum differed from the block's own timing by tens of picoseconds. Both arrivals at
-# every gate of each port net are measured here, nominal, once with the transitions that
-# the model was written with and once behind the reference driver, and the Liberty writer
-# turns the difference into the lumped loads that give it.
-proc gate_arrivals { ports } {
+# that sum differed from the block's own timing by tens of picoseconds. The arrival after
+# the first gate of each port net (at the gate's outputs, or at the pin of a register or
+# SRAM) is measured here, nominal, once with the transitions that the model was written
+# with and once behind each reference driver, and the Liberty writer turns the
+# differences into lumped loads.
+proc first_stage { pin } {
+  set outputs {}
+  foreach edge [get_timing_edges -from $pin] {
+    set to [get_property $edge to_pin]
+    if { [get_property $to direction] eq "output" } {
+      lappend outputs [get_full_name $to]
+    }
+  }
+  if { [llength $outputs] == 0 } {
+    return [list [get_full_name $pin]]
+  }
+  return [lsort -unique $outputs]
+}
+
+proc stage_arrivals { ports } {
   set arrivals {}
   foreach port $ports {
     foreach pin [get_pins -quiet -of_objects [get_nets $port]] {
-      foreach side {min max} {
-        foreach edge {rise fall} {
-          dict set arrivals [list $port [get_full_name $pin] $side $edge] \
-            [get_property $pin arrival_${side}_$edge]
+      foreach name [first_stage $pin] {
+        foreach side {min max} {
+          foreach edge {rise fall} {
+            dict set arrivals [list $port $name $side $edge] [get_property [get_pins $name] arrival_${side}_$edge]
+          }
         }
       }
     }
@@ -131,17 +177,18 @@ proc gate_arrivals { ports } {
 }
 
 set input_ports [concat $clock_ports $data_ports]
-set ideal [gate_arrivals $input_ports]
-set_driving_cell -lib_cell $::env(MODEL_DRIVER) -pin X [get_ports $input_ports]
-sta::delays_invalid
-set driven [gate_arrivals $input_ports]
-dict for {key value} $ideal {
-  set other [dict get $driven $key]
-  # Gates that no edge reaches (held by case analysis) have infinite arrivals.
-  if { [string is double -strict $value] && [string is double -strict $other]
-       && abs($value) < 1e6 && abs($other) < 1e6 } {
-    lassign $key port pin side edge
-    puts $channel [join [list boundary $port $pin $side $edge [format %.6f [expr {$other - $value}]]] \t]
+set ideal [stage_arrivals $input_ports]
+foreach cell $::env(MODEL_DRIVERS) {
+  set_driving_cell -lib_cell $cell -pin X [get_ports $input_ports]
+  sta::delays_invalid
+  dict for {key driven} [stage_arrivals $input_ports] {
+    set value [dict get $ideal $key]
+    # Stages that no edge reaches (held by case analysis) have infinite arrivals.
+    if { [string is double -strict $value] && [string is double -strict $driven]
+         && abs($value) < 1e6 && abs($driven) < 1e6 } {
+      lassign $key port pin side edge
+      puts $channel [join [list boundary $port $pin $cell $side $edge [format %.6f [expr {$driven - $value}]]] \t]
+    }
   }
 }
 

@@ -11,6 +11,14 @@ from pathlib import Path
 GUARD = 0.002          # ns on every constraint, for interpolation between axis points
 MATCH = 0.0001         # ns, nominal values measured here against the model's own
 LOAD_MATCH = 0.00006   # pF, the model's capacitance against the largest measured load
+BOUNDARY_GUARD = 0.001 # ns, early loads fitted that much earlier and late loads later
+# ns more off the clock pins' early delay. Flat timing read three outputs' hold up to
+# 9 ps worse than the model with the clock pins fitted exactly (out_data[55], slow corner,
+# release build R17), which neither the output spread nor the fit explains.
+CLOCK_EARLY_GUARD = 0.012
+# ns more on the clock pins' late delay. The clock-to-output tables, interpolated over the
+# load, read output setup up to 1 ps better than flat timing with 25 fF at the pins.
+CLOCK_LATE_GUARD = 0.002
 TEMPLATE = "constraint_transition"
 CHECK_TYPES = {"setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
                "hold_rising": ("hold", "rise"), "hold_falling": ("hold", "fall")}
@@ -48,8 +56,11 @@ def read_constraints(paths):
         if len(words) == 4 and words[0] == "capacitance":
             loads[words[1]] = (float(words[2]), float(words[3]))
             continue
-        if len(words) == 6 and words[0] == "boundary":
-            drives[(words[1], words[3], words[4])].append(float(words[5]))
+        if len(words) == 7 and words[0] == "boundary":
+            drives[(words[1], words[3], words[4], words[5])].append(float(words[6]))
+            continue
+        if len(words) == 2 and words[0] == "spread":
+            drives["spread"] = float(words[1])
             continue
         if len(words) == 2 and words[0] == "supply":
             loads[words[1]] = None
@@ -158,14 +169,20 @@ def lumped_load(curve, delay):
     raise ModelError("sweep not monotonic")
 
 
-def equivalent_loads(loads, drives, library, driver, folder):
-    """Each input's load range, as the lumped loads that give the measured boundary delays.
+def equivalent_loads(loads, drives, library, early_driver, late_driver, clock_driver, clocks, folder):
+    """Each input's load range, as lumped loads that give the measured boundary delays.
 
-    For each gate behind the pin the block's own timing with the reference driver arrives
-    later than the model's ideal edge by some delay. The early load gives the smallest of
-    these delays and the late load the largest, so a top with that driver reads every gate
-    no later in early analysis and no earlier in late analysis than the block does."""
-    curves = lumped_delays(library, (driver,), folder)
+    Behind the pin, the block's own timing with a driver arrives later than the model's
+    ideal edge by some delay. A strong driver sees less of a long net than a weak one, so
+    the early load is fitted to the strongest driver's smallest delay and the late load to
+    the weakest driver's largest. A top with any driver between them then reads every
+    first stage no later in early analysis, and no earlier in late analysis, than the
+    block's own timing does. The clock pins take one driver for both ends, since the
+    clock-to-output and clock tree arcs hold the transition of that driver anyway."""
+    curves = lumped_delays(library, sorted({early_driver, late_driver, clock_driver}), folder)
+    if "spread" not in drives:
+        raise ModelError("no output spread measured")
+    spread = drives.pop("spread")
     equivalent = {}
     for port, load in loads.items():
         if load is None:
@@ -177,9 +194,15 @@ def equivalent_loads(loads, drives, library, driver, folder):
             continue
         # A side that no edge reaches (a reset without hold timing) takes the other's loads.
         found = {}
-        for side in ("min", "max"):
-            found[side] = [lumped_load(curves[(driver, side, edge)], delay)
-                           for edge in ("rise", "fall") for delay in drives.get((port, side, edge), [])]
+        drivers = (clock_driver, clock_driver) if port in clocks else (early_driver, late_driver)
+        for driver, side in zip(drivers, ("min", "max")):
+            shift = -BOUNDARY_GUARD if side == "min" else BOUNDARY_GUARD
+            if side == "min" and port in clocks:
+                shift -= spread + CLOCK_EARLY_GUARD
+            if side == "max" and port in clocks:
+                shift += CLOCK_LATE_GUARD
+            found[side] = [lumped_load(curves[(driver, side, edge)], delay + shift)
+                           for edge in ("rise", "fall") for delay in drives.get((port, driver, side, edge), [])]
         if not found["min"] and not found["max"]:
             raise ModelError(f"{port}: no boundary delay on either side")
         ends = [min(found["min"] or found["max"]), max(found["max"] or found["min"])]
@@ -303,13 +326,19 @@ def main():
                         help="the values of model_constraints.tcl and model_drives.tcl")
     parser.add_argument("--output", type=Path, required=True)
     parser.add_argument("--library", type=Path, required=True, help="the corner's standard-cell Liberty")
-    parser.add_argument("--driver", default="sg13g2_buf_4", help="the reference driver of the inputs")
+    parser.add_argument("--early-driver", required=True, help="the strongest driver that a top may use")
+    parser.add_argument("--late-driver", required=True, help="the weakest driver that a top may use")
+    parser.add_argument("--clock-driver", required=True, help="the driver of the clock pins")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     arguments = parser.parse_args()
 
     nominal, derated, loads, drives = read_constraints(arguments.constraints)
-    loads = equivalent_loads(loads, drives, arguments.library, arguments.driver, arguments.model.parent)
+    clocks = set(re.findall(r'pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{[^{}]*?clock\s*:\s*true', arguments.model.read_text()))
+    if not clocks:
+        raise ModelError(f"{arguments.model}: no clock pin")
+    loads = equivalent_loads(loads, drives, arguments.library, arguments.early_driver, arguments.late_driver,
+                             arguments.clock_driver, clocks, arguments.model.parent)
     if not nominal:
         raise ModelError("no constraint values")
     transitions = sorted({transition for points in derated.values() for transition in points})
@@ -318,8 +347,9 @@ def main():
     text = add_template(text, transitions)
     comment = (f"ric_top {arguments.mode} mode, {arguments.corner} corner. Generated by scripts/model_liberty.py "
                f"from write_timing_model, with every setup and hold arc replaced by derated values from "
-               f"scripts/model_constraints.tcl plus {GUARD * 1000:.0f} ps, and every input given the lumped loads with which "
-               f"{arguments.driver} gives the block's own arrivals behind it")
+               f"scripts/model_constraints.tcl plus {GUARD * 1000:.0f} ps, and every input given lumped loads fitted to "
+               f"{arguments.early_driver} (early) and {arguments.late_driver} (late) on its net, "
+               f"{arguments.clock_driver} on the clock pins")
     text, count = re.subn(r'comment\s*:\s*"[^"]*"\s*;', f'comment : "{comment}";', text, count=1)
     if count != 1:
         raise ModelError("no library comment attribute")

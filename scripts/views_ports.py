@@ -1,61 +1,279 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import statistics
+import sys
 from pathlib import Path
 
-from check_common import ROOT, CheckError, liberty, main, need, result, run, work_folder
+from check_common import ROOT, THREADS, CheckError, liberty, main, need, result, run, work_folder
 
-NAME = "views_timing"
-TOLERANCE = 0.020                          # ns, model against sign-off at any port
-SESSION_THREADS = 2
-SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typ": "typ_1p20V_25C"}
-SLACK_MATCH = 0.0005                       # ns, this session's worst slack against sign-off's
 CELL = "ric_top"
+INSTANCE = "u_block"
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typ": "typ_1p20V_25C"}
+MODEL_NAMES = {"func": "ric_top_{corner}.lib", "shift": "ric_top_shift_{corner}.lib"}
+OPTIMISM_LIMIT = 0.0                       # ns, model slack better than flat
+PESSIMISM_LIMIT = 0.050                    # ns, model slack worse than flat
+SLACK_MATCH = 0.0005                       # ns, flat session against sign-off's worst slack
+SESSION_TIMEOUT = 1800
+FAILURES_SHOWN = 12                        # unlisted figures named in the report, per mode and corner
+ENGINE = ROOT / "scripts" / "boundary_timing.tcl"
+HARNESS_SDC = ROOT / "scripts" / "views_ports.tcl"
+LISTED_DOCUMENT = ROOT / "doc" / "implementation.rst"
+LISTED_SECTION = "Hand-off views"
+LISTED_COLUMNS = ["mode", "corner", "port", "check", "reason"]
 
-# An optimistic model shows a smaller setup or hold figure, an earlier late arrival or a
-# later early arrival than the block.
-OPTIMISTIC_SIGN = {"setup": -1, "hold": -1, "late": -1, "early": 1}
 GROUPS = (("pixel inputs", "input", r"pix_"), ("stream input", "input", r"out_ready$"),
-          ("APB inputs", "input", r"apb_"), ("scan inputs", "input", r"scan_"),
+          ("APB inputs", "input", r"apb_"), ("scan inputs", "input", r"scan_in\["),
+          ("scan controls", "input", r"scan_(en|mode)$"), ("resets", "input", r"rst_"),
           ("stream outputs", "output", r"out_"), ("APB outputs", "output", r"apb_"),
-          ("scan outputs", "output", r"scan_"))
-MODEL_COMMANDS = ("set_driving_cell", "set_load", "set_timing_derate")
+          ("scan outputs", "output", r"scan_out\["))
 
 
-def session(program, script, log, variables, what):
+# SESSIONS
+def session(job):
+    """One sta session of the engine, one corner. Returns its RESULT lines as word lists."""
+    log, variables, what = job
+    variables = dict(variables, TIMING_JOINS=Path(log).with_suffix(".joins.spef"))
     env = dict(os.environ, **{key: " ".join(map(str, value)) if isinstance(value, list) else str(value)
                               for key, value in variables.items()})
-    output = run([program, "-no_splash", "-exit", "-threads", SESSION_THREADS, script], log, 3600, env=env, what=what)
+    output = run(["sta", "-no_splash", "-exit", "-threads", 1, ENGINE], log, SESSION_TIMEOUT, env=env, what=what)
     if "RESULT done" not in output:
         raise CheckError(f"{what} stopped before its end, see {log}")
+    # The SPEF reader only warns about a name that it can't find in the netlist.
+    unread = [line for line in output.splitlines() if re.match(r"Warning 16[4-5]\d", line)]
+    if unread:
+        raise CheckError(f"{what}: {len(unread)} SPEF warnings, the first: {unread[0]}")
     return [line.split()[1:] for line in output.splitlines() if line.startswith("RESULT ")]
 
 
-def mode_commands(sdc, root):
-    """The driver, load and derate commands of a mode, following its sourced files."""
-    commands = []
-    for line in need(sdc, "mode SDC").read_text().splitlines():
-        line = line.strip()
-        sourced = re.match(r"source\s+(constraints/\S+)$", line)
-        if sourced:
-            commands += mode_commands(root / sourced.group(1), root)
-        elif line.split(" ", 1)[0] in MODEL_COMMANDS:
-            commands.append(line)
-    return commands
+def run_sessions(jobs):
+    """Sessions side by side, one thread each."""
+    with concurrent.futures.ThreadPoolExecutor(max_workers=THREADS) as pool:
+        futures = {name: pool.submit(session, job) for name, job in jobs.items()}
+        return {name: future.result() for name, future in futures.items()}
 
 
+def engine_variables(libraries, netlists, top, instance, spef, sdc, root, extra=None):
+    variables = {"TIMING_LIBERTY": [Path(path).resolve() for path in libraries],
+                 "TIMING_VERILOG": [Path(path).resolve() for path in netlists], "TIMING_TOP": top,
+                 "TIMING_INSTANCE": instance, "TIMING_SPEF": Path(spef).resolve() if spef else "",
+                 "TIMING_SDC": [Path(path).resolve() for path in sdc], "TIMING_ROOT": Path(root).resolve()}
+    variables.update(extra or {})
+    return variables
+
+
+def figures_of(lines, what):
+    figures, clocks, unconnected = {}, set(), set()
+    for words in lines:
+        if words[0] == "port":
+            if len(words) != 7:
+                raise CheckError(f"{what}: unparsed line 'RESULT {' '.join(words)}'")
+            port, direction, check, clock, slack = words[1:6]
+            figures[(port, check, clock)] = {"direction": direction, "slack": float(slack)}
+        elif words[0] == "clock":
+            clocks.add(words[1])
+        elif words[0] == "open":
+            unconnected.add(words[1])
+    if not figures:
+        raise CheckError(f"{what}: no port figure")
+    return figures, clocks, unconnected
+
+
+def worst_of(lines, what):
+    worst = {words[1]: float(words[2]) for words in lines if words[0] == "worst"}
+    if set(worst) != {"max", "min"}:
+        raise CheckError(f"{what}: no worst slack")
+    return worst
+
+
+# LISTED FIGURES
+def listed_figures(document, section):
+    """Rows of the list-table with the columns mode, corner, port, check and reason under one section."""
+    lines = need(document, "implementation note").read_text().splitlines()
+    start = None
+    for number, line in enumerate(lines[:-1]):
+        if line.strip() == section and re.fullmatch(r"([-=~^])\1+", lines[number + 1].strip()):
+            start, level = number + 2, lines[number + 1].strip()[0]
+            break
+    if start is None:
+        raise CheckError(f"{document}: no section {section}")
+    end = len(lines)
+    for number in range(start, len(lines) - 1):
+        underline = lines[number + 1].strip()
+        if lines[number].strip() and re.fullmatch(rf"{re.escape(level)}+", underline) \
+                and len(underline) >= len(lines[number].strip()):
+            end = number
+            break
+
+    rows = []
+    number = start
+    while number < end:
+        if not lines[number].startswith(".. list-table::"):
+            number += 1
+            continue
+        table, number = [], number + 1
+        while number < end and (not lines[number].strip() or lines[number].startswith(" ")):
+            text = lines[number].strip()
+            if text.startswith("* - "):
+                table.append([text[4:]])
+            elif text.startswith("- ") and table:
+                table[-1].append(text[2:])
+            elif text and table and not text.startswith(":"):
+                table[-1][-1] += " " + text
+            number += 1
+        if not table or [cell.lower() for cell in table[0]] != LISTED_COLUMNS:
+            continue
+        for row in table[1:]:
+            if len(row) != len(LISTED_COLUMNS):
+                raise CheckError(f"{document}: listed figure row {row} has {len(row)} cells")
+            entry = dict(zip(LISTED_COLUMNS, (cell.replace("``", "").strip() for cell in row)))
+            if not entry["reason"]:
+                raise CheckError(f"{document}: listed figure {row} gives no reason")
+            rows.append(entry)
+    return rows
+
+
+def matches(value, pattern):
+    """A listed name with * for any text; brackets stand for themselves, as in bus bits."""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), value) is not None
+
+
+def listing(rows, mode, corner, port, check):
+    for row in rows:
+        if all(matches(value, row[column])
+               for column, value in (("mode", mode), ("corner", corner), ("port", port), ("check", check))):
+            return row
+    return None
+
+
+# COMPARISON
+def group_of(port, direction):
+    for name, side, pattern in GROUPS:
+        if side == direction and re.match(pattern, port):
+            return name
+    return f"other {direction}s"
+
+
+def compare(mode, corner, flat, model, rows):
+    """Model minus flat for every port figure, with the verdict on each."""
+    compared = []
+    for key in sorted(set(flat) | set(model)):
+        port, check, clock = key
+        flat_figure, model_figure = flat.get(key), model.get(key)
+        direction = (flat_figure or model_figure)["direction"]
+        figure = {"mode": mode, "corner": corner, "port": port, "check": check, "clock": clock,
+                  "group": group_of(port, direction), "flat": flat_figure and flat_figure["slack"],
+                  "model": model_figure and model_figure["slack"], "difference": None}
+        if flat_figure is None or model_figure is None:
+            figure["problem"] = "flat only" if model_figure is None else "model only"
+        else:
+            difference = round(model_figure["slack"] - flat_figure["slack"], 4)
+            figure["difference"] = difference
+            if difference > OPTIMISM_LIMIT:
+                figure["problem"] = "optimistic"
+            elif difference < -PESSIMISM_LIMIT:
+                figure["problem"] = "pessimistic"
+            else:
+                figure["problem"] = None
+        if figure["problem"]:
+            figure["listed"] = listing(rows, mode, corner, port, check)
+        compared.append(figure)
+    return compared
+
+
+def severity(figure):
+    if figure["difference"] is None:
+        return float("inf")
+    if figure["difference"] > OPTIMISM_LIMIT:
+        return figure["difference"]
+    return -PESSIMISM_LIMIT - figure["difference"]
+
+
+def worst_difference(figures):
+    optimistic = [figure for figure in figures if figure["difference"] > OPTIMISM_LIMIT]
+    if optimistic:
+        return max(optimistic, key=lambda figure: figure["difference"])
+    return min(figures, key=lambda figure: figure["difference"])
+
+
+def describe(figure):
+    model = f"model {figure['model']:.3f}" if figure["model"] is not None else "no model figure"
+    flat = f"flat {figure['flat']:.3f}" if figure["flat"] is not None else "no flat figure"
+    return f"{figure['check']} of {figure['port']} on {figure['clock']} ({model}, {flat})"
+
+
+def summary(mode, corner, figures, header):
+    lines = [f"{mode} mode, {corner} corner: model minus flat slack (ns)"] + header
+    lines.append(f"  {'group':15s} {'check':6s} {'ports':>5s} {'median':>8s} {'worst':>8s}  port at the worst")
+    paired = [figure for figure in figures if figure["difference"] is not None]
+    for group, check in sorted({(figure["group"], figure["check"]) for figure in paired}):
+        chosen = [figure for figure in paired if figure["group"] == group and figure["check"] == check]
+        worst = worst_difference(chosen)
+        median = statistics.median(figure["difference"] for figure in chosen)
+        lines.append(f"  {group:15s} {check:6s} {len(chosen):5d} {median:8.3f} {worst['difference']:8.3f}  "
+                     f"{worst['port']} {worst['clock']} (model {worst['model']:.3f}, flat {worst['flat']:.3f})")
+
+    listed = [figure for figure in figures if figure["problem"] and figure["listed"]]
+    for figure in listed:
+        lines.append(f"  listed, {figure['problem']}: {describe(figure)}, {figure['listed']['reason']}")
+    failing = sorted((figure for figure in figures if figure["problem"] and not figure["listed"]),
+                     key=severity, reverse=True)
+    for figure in failing[:FAILURES_SHOWN]:
+        lines.append(f"  {figure['problem']}: {describe(figure)}")
+    if len(failing) > FAILURES_SHOWN:
+        lines.append(f"  and {len(failing) - FAILURES_SHOWN} more figures outside the limits")
+    return lines
+
+
+def stale_rows(rows, figures, modes, corners):
+    """Listed rows for the modes and corners timed here that name no port figure."""
+    stale = []
+    for row in rows:
+        timed = any(matches(mode, row["mode"]) and matches(corner, row["corner"])
+                    for mode in modes for corner in corners)
+        if timed and not any(listing([row], figure["mode"], figure["corner"], figure["port"], figure["check"])
+                             for figure in figures):
+            stale.append(row)
+    return stale
+
+
+def verdict(name, figures, runs, report, stale):
+    """Writes the tables and gives the check's result line."""
+    paired = [figure for figure in figures if figure["difference"] is not None]
+    if not paired:
+        raise CheckError("no port figure on both sides")
+    for row in stale:
+        runs.append(f"listed row for {row['mode']} {row['corner']} {row['port']} {row['check']} names no port figure")
+    report.write_text("\n".join(runs) + "\n")
+    print("\n".join(runs), flush=True)
+
+    failing = [figure for figure in figures if figure["problem"] and not figure["listed"]]
+    worst = worst_difference([figure for figure in failing if figure["difference"] is not None] or paired)
+    note = (f"{worst['check']} of {worst['port']} on {worst['clock']} in {worst['mode']} at {worst['corner']}, "
+            f"model {worst['model']:.3f} ns against flat {worst['flat']:.3f} ns; {len(paired)} figures compared, "
+            f"{sum(bool(figure['problem']) for figure in figures) - len(failing)} listed")
+    for problem in ("optimistic", "pessimistic", "flat only", "model only"):
+        count = sum(figure["problem"] == problem for figure in failing)
+        if count:
+            note += f", {count} {problem}"
+    if stale:
+        note += f", {len(stale)} listed rows stale"
+    return result(name, not failing and not stale, f"{worst['difference']:+.3f}ns",
+                  f"{OPTIMISM_LIMIT:.3f}ns/-{PESSIMISM_LIMIT:.3f}ns", note)
+
+
+# HARNESS
 def write_harness(netlist, folder):
-    """One model instance under a top with the block's own ports."""
+    """One instance of the block under a top with the block's own ports."""
     header = []
     with open(need(netlist, "netlist view")) as source:
         for line in source:
-            if line.strip().startswith("wire") or line.strip().startswith(("sg13g2_", "RM_")):
+            if line.strip().startswith(("wire", "sg13g2_", "RM_", "assign")):
                 break
             header.append(line.rstrip())
-    text = "\n".join(header)
-    match = re.match(rf"module {CELL} \((.*?)\);(.*)", text, re.S)
+    match = re.match(rf"module {CELL} \((.*?)\);(.*)", "\n".join(header), re.S)
     if not match:
         raise CheckError(f"{netlist}: no module {CELL} header")
     ports = [name.strip() for name in match.group(1).split(",")]
@@ -66,69 +284,11 @@ def write_harness(netlist, folder):
     connections = ",\n    ".join(f".{name}({name})" for name in ports)
     harness = folder / "harness.v"
     harness.write_text(f"module {top} ({', '.join(ports)});\n" + "\n".join(declarations) +
-                       f"\n\n {CELL} u_block (\n    {connections});\nendmodule\n")
+                       f"\n\n {CELL} {INSTANCE} (\n    {connections});\nendmodule\n")
     return harness, top
 
 
-def liberty_groups(text, keyword, name):
-    """Bodies of the groups keyword("name") { ... } in a Liberty text."""
-    bodies = []
-    for match in re.finditer(rf'{keyword}\s*\(\s*"?{re.escape(name)}"?\s*\)\s*\{{', text):
-        depth, start = 1, match.end()
-        position = start
-        while depth:
-            opening = text.find("{", position)
-            closing = text.find("}", position)
-            if closing < 0:
-                raise CheckError(f"unbalanced Liberty group {keyword}({name})")
-            if 0 <= opening < closing:
-                depth, position = depth + 1, opening + 1
-            else:
-                depth, position = depth - 1, closing + 1
-        bodies.append(text[start:position - 1])
-    return bodies
-
-
-def insertion_delays(library, clocks):
-    """Earliest and latest clock tree path of each clock port, rising edge."""
-    text = library.read_text()
-    cells = liberty_groups(text, "cell", CELL)
-    if len(cells) != 1:
-        raise CheckError(f"{library}: {len(cells)} cells {CELL}")
-    delays = {}
-    for clock, port in clocks.items():
-        pins = liberty_groups(cells[0], "pin", port)
-        if len(pins) != 1:
-            raise CheckError(f"{library}: clock pin {port} not found")
-        found = {}
-        for timing in liberty_groups(pins[0], "timing", ""):
-            kind = re.search(r"timing_type\s*:\s*(\w+)_clock_tree_path", timing)
-            rise = re.search(r'cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-\d.eE+]+)"', timing)
-            if kind and rise:
-                found[kind.group(1)] = float(rise.group(1))
-        if set(found) != {"min", "max"}:
-            raise CheckError(f"{library}: clock pin {port} has no clock tree paths")
-        delays[clock] = (found["min"], found["max"])
-    return delays
-
-
-def port_figures(lines):
-    figures = {}
-    for words in lines:
-        if words[0] == "port":
-            derates, port, check, clock, value, where = words[1:7]
-            figures[(derates, port, check, clock)] = (float(value), where)
-    return figures
-
-
-def group_of(port, direction):
-    for name, side, pattern in GROUPS:
-        if side == direction and re.match(pattern, port):
-            return name
-    return "other " + direction + "s"
-
-
-def worst_slacks(facts):
+def signoff_worst(facts):
     worst = {}
     for line in need(facts, "sign-off timing facts").read_text().splitlines():
         words = line.split("\t")
@@ -139,132 +299,165 @@ def worst_slacks(facts):
     return worst
 
 
-def compare_corner(corner, arguments, folder):
-    signoff_corner = SIGNOFF_CORNERS[corner]
-    library = need(arguments.views / f"{CELL}_{corner}.lib", f"{corner} timing model")
-    spef = need(arguments.signoff / "parasitics" / f"{signoff_corner}.spef", f"sign-off {corner} parasitics")
-    facts = arguments.signoff / "timing" / arguments.mode / signoff_corner / "sta.tsv"
-    signoff_worst = worst_slacks(facts)
-
-    # BLOCK
-    block = session("openroad", ROOT / "scripts" / "views_ports.tcl", folder / f"block_{corner}.log",
-                    {"CHECK_LIBS": liberty(corner), "CHECK_DESIGN": "block", "CHECK_ROOT": arguments.root.resolve(),
-                     "CHECK_DB": need(arguments.database, "database").resolve(), "CHECK_SPEF": spef.resolve(),
-                     "CHECK_SDC": need(arguments.sdc, "mode SDC").resolve()},
-                    f"openroad on the block at the {corner} corner")
-    worst = {words[1]: float(words[2]) * 1e9 for words in block if words[0] == "worst"}
-    for side in ("max", "min"):
-        if abs(worst.get(side, float("inf")) - signoff_worst[side]) > SLACK_MATCH:
-            raise CheckError(f"{corner}: worst {side} slack {worst.get(side)} ns in this session, "
-                             f"{signoff_worst[side]} ns in sign-off's")
-    clocks = {words[1]: words[3] for words in block if words[0] == "clock"}
-    periods = {words[1]: words[2] for words in block if words[0] == "clock"}
-    latencies = {(words[1], words[2]): (float(words[3]), float(words[4])) for words in block if words[0] == "latency"}
-
-    # MODEL
-    commands = mode_commands(arguments.sdc, arguments.root)
-    if not {command.split()[0] for command in commands} >= set(MODEL_COMMANDS):
-        raise CheckError(f"{arguments.sdc}: no driver, load or derate for the model")
-    constraints = folder / f"model_{corner}.sdc"
-    constraints.write_text("\n".join(commands) + "\n")
+# VIEWS CHECK
+def views_check(arguments):
+    folder = work_folder("views_timing")
+    rows = listed_figures(arguments.listed, arguments.section)
     harness, top = write_harness(arguments.views / f"{CELL}.v", folder)
-    stdcell = liberty(corner)[0]
-    # OpenROAD reads no netlist without a technology, so the model is read in OpenSTA.
-    model = session("sta", ROOT / "scripts" / "views_ports.tcl", folder / f"model_{corner}.log",
-                    {"CHECK_LIBS": [stdcell, library.resolve()], "CHECK_DESIGN": "model", "CHECK_HARNESS": harness,
-                     "CHECK_TOP": top, "CHECK_SDC": constraints,
-                     "CHECK_CLOCKS": [word for clock in clocks for word in (clock, periods[clock], clocks[clock])]},
-                    f"sta on the {corner} model")
+    netlist = arguments.views / f"{CELL}.v"
 
-    block_figures = port_figures(block)
-    model_figures = port_figures(model)
-    missing = sorted(key for key in block_figures if key not in model_figures)
-    extra = sorted(key for key in model_figures if key not in block_figures)
-    rows = []
-    for key in sorted(set(block_figures) & set(model_figures)):
-        derates, port, check, clock = key
-        difference = model_figures[key][0] - block_figures[key][0]
-        direction = "input" if check in ("setup", "hold") else "output"
-        rows.append({"derates": derates, "port": port, "check": check, "clock": clock,
-                     "group": group_of(port, direction), "block": block_figures[key][0],
-                     "model": model_figures[key][0], "difference": difference,
-                     "optimistic": difference * OPTIMISTIC_SIGN[check] > 0})
-    modelled = insertion_delays(library, clocks)
-    reached = {(words[1], words[2]): (float(words[3]), float(words[4])) for words in model if words[0] == "latency"}
-    for (derates, clock), (earliest, latest) in latencies.items():
-        if derates != "nominal":
-            continue
-        pin_early, pin_late = reached[(derates, clock)]
-        for check, block_value, model_value in (("earliest", earliest, pin_early + modelled[clock][0]),
-                                                ("latest", latest, pin_late + modelled[clock][1])):
-            rows.append({"derates": derates, "port": clocks[clock], "check": check, "clock": clock,
-                         "group": "clock insertion", "block": block_value, "model": model_value,
-                         "difference": model_value - block_value, "optimistic": None})
-    return rows, missing, extra
+    jobs = {}
+    for mode in arguments.modes:
+        mode_sdc = need(arguments.root / "constraints" / f"{mode}.sdc", f"{mode} SDC")
+        for corner in arguments.corners:
+            spef = need(arguments.signoff / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef",
+                        f"sign-off {corner} parasitics")
+            model = need(arguments.views / MODEL_NAMES[mode].format(corner=corner), f"{mode} {corner} timing model")
+            libraries = liberty(corner)
+            harness_mode = {"VIEWS_MODE_SDC": mode_sdc.resolve()}
+            jobs[(mode, corner, "signoff")] = (
+                folder / f"{mode}_{corner}_signoff.log",
+                engine_variables(libraries, [netlist], CELL, "", spef, [mode_sdc], arguments.root),
+                f"sta on the flat block with the {mode} SDC at the {corner} corner")
+            jobs[(mode, corner, "flat")] = (
+                folder / f"{mode}_{corner}_flat.log",
+                engine_variables(libraries, [netlist, harness], top, INSTANCE, spef, [HARNESS_SDC], arguments.root,
+                                 harness_mode),
+                f"sta on the harness with the flat block, {mode} at the {corner} corner")
+            jobs[(mode, corner, "model")] = (
+                folder / f"{mode}_{corner}_model.log",
+                engine_variables([libraries[0], model], [harness], top, INSTANCE, "", [HARNESS_SDC], arguments.root,
+                                 harness_mode),
+                f"sta on the harness with the {mode} {corner} model")
+    sessions = run_sessions(jobs)
+
+    report = arguments.report or folder / "views_timing.txt"
+    figures, runs = [], []
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            facts = arguments.signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
+            expected = signoff_worst(facts)
+            found = worst_of(sessions[(mode, corner, "signoff")], f"{mode} {corner} flat block")
+            for side in ("max", "min"):
+                if abs(found[side] - expected[side]) > SLACK_MATCH:
+                    raise CheckError(f"{mode} {corner}: worst {side} slack {found[side]:.4f} ns on the netlist view "
+                                     f"and sign-off's SPEF, {expected[side]:.4f} ns in sign-off")
+            flat, flat_clocks, unconnected = figures_of(sessions[(mode, corner, "flat")],
+                                                        f"{mode} {corner} flat harness")
+            if unconnected:
+                raise CheckError(f"harness leaves block pins open: {sorted(unconnected)}")
+            model, model_clocks, _ = figures_of(sessions[(mode, corner, "model")], f"{mode} {corner} model harness")
+            if flat_clocks != model_clocks:
+                raise CheckError(f"{mode} {corner}: clock pins {sorted(flat_clocks)} flat, {sorted(model_clocks)} "
+                                 f"on the model")
+            compared = compare(mode, corner, flat, model, rows)
+            header = [f"  worst setup {found['max']:.4f} ns and hold {found['min']:.4f} ns on the netlist view, "
+                      f"sign-off {expected['max']:.4f} and {expected['min']:.4f}"]
+            runs += summary(mode, corner, compared, header) + [""]
+            figures += compared
+
+    stale = stale_rows(rows, figures, arguments.modes, arguments.corners)
+    return verdict("views_timing", figures, runs, report, stale)
 
 
-def report(corner, rows, missing, extra, log):
-    lines = [f"{corner} corner, model minus sign-off (ns); typical is the median, worst the largest in size"]
-    lines.append(f"  {'derates':8s} {'group':16s} {'figure':9s} {'ports':>5s} {'typical':>8s} {'worst':>8s}  "
-                 f"port at the worst")
-    for derates in ("derated", "nominal"):
-        groups = sorted({(row["group"], row["check"]) for row in rows if row["derates"] == derates},
-                        key=lambda item: (item[0] == "clock insertion", item[0], item[1]))
-        for group, check in groups:
-            chosen = [row for row in rows
-                      if row["derates"] == derates and row["group"] == group and row["check"] == check]
-            worst = max(chosen, key=lambda row: abs(row["difference"]))
-            typical = statistics.median(row["difference"] for row in chosen)
-            lines.append(f"  {derates:8s} {group:16s} {check:9s} {len(chosen):5d} {typical:8.3f} "
-                         f"{worst['difference']:8.3f}  {worst['port']} (model {worst['model']:.3f}, "
-                         f"block {worst['block']:.3f})")
-    for label, keys in (("in sign-off but not in the model", missing), ("in the model only", extra)):
-        shown = [f"{port} {check} {clock}" for derates, port, check, clock in keys if derates == "derated"]
-        if shown:
-            lines.append(f"  {len(shown)} port figures {label}: {', '.join(shown)}")
-    text = "\n".join(lines)
-    print(text, flush=True)
-    with open(log, "a") as file:
-        file.write(text + "\n")
+# TOP CHECK
+def top_and_instance(netlists):
+    """The module that no other instantiates, and its one instance of the block."""
+    bodies = {}
+    for netlist in netlists:
+        text = re.sub(r"//.*", "", netlist.read_text())
+        for match in re.finditer(r"^\s*module\s+(\\?\S+?)\s*[(;#](.*?)^\s*endmodule", text, re.M | re.S):
+            bodies[match.group(1)] = match.group(2)
+    if CELL in bodies:
+        raise CheckError(f"top netlist: defines {CELL} itself, which would hide the netlist view")
+    instantiated = {name for body in bodies.values() for name in bodies
+                    if re.search(rf"^\s*{re.escape(name)}\s+(#\s*\(.*?\)\s*)?\\?\S+\s*\(", body, re.M | re.S)}
+    tops = sorted(set(bodies) - instantiated)
+    if len(tops) != 1:
+        raise CheckError(f"top netlist: modules {tops} are instantiated nowhere, name one with --top")
+    blocks = re.findall(rf"^\s*{CELL}\s+(?:#\s*\(.*?\)\s*)?(\\\S+|\S+?)\s*\(", bodies[tops[0]], re.M | re.S)
+    if len(blocks) != 1:
+        raise CheckError(f"top netlist: {tops[0]} holds {len(blocks)} instances of {CELL}, name one with --instance")
+    return tops[0], blocks[0].lstrip("\\")
+
+
+def top_check(arguments):
+    folder = work_folder("integration_timing")
+    rows = listed_figures(arguments.listed, arguments.section)
+    netlist = need(arguments.views / f"{CELL}.v", "netlist view")
+    if not arguments.top_netlist:
+        raise CheckError("no top netlist given")
+    tops = [need(path, "top netlist") for path in arguments.top_netlist]
+    top, instance = top_and_instance(tops)
+    top = arguments.top or top
+    instance = arguments.instance or instance
+
+    jobs = {}
+    for mode in arguments.modes:
+        sdc = [need(path, f"top {mode} SDC") for path in getattr(arguments, f"sdc_{mode}") or []]
+        if not sdc:
+            raise CheckError(f"no top SDC for {mode}")
+        for corner in arguments.corners:
+            spef = need(arguments.signoff / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef",
+                        f"sign-off {corner} parasitics")
+            model = need(arguments.views / MODEL_NAMES[mode].format(corner=corner), f"{mode} {corner} timing model")
+            libraries = liberty(corner)
+            jobs[(mode, corner, "flat")] = (
+                folder / f"{mode}_{corner}_flat.log",
+                engine_variables(libraries + arguments.liberty, [netlist] + tops, top, instance, spef, sdc,
+                                 arguments.root),
+                f"sta on {top} with the flat block, {mode} at the {corner} corner")
+            jobs[(mode, corner, "model")] = (
+                folder / f"{mode}_{corner}_model.log",
+                engine_variables([libraries[0], model] + arguments.liberty, tops, top, instance, "", sdc,
+                                 arguments.root),
+                f"sta on {top} with the {mode} {corner} model")
+    sessions = run_sessions(jobs)
+
+    report = arguments.report or folder / "integration_timing.txt"
+    figures, runs = [], []
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            flat, flat_clocks, unconnected = figures_of(sessions[(mode, corner, "flat")], f"{mode} {corner} flat top")
+            model, model_clocks, _ = figures_of(sessions[(mode, corner, "model")], f"{mode} {corner} model top")
+            if flat_clocks != model_clocks:
+                raise CheckError(f"{mode} {corner}: clock pins {sorted(flat_clocks)} flat, {sorted(model_clocks)} "
+                                 f"on the model")
+            worst = worst_of(sessions[(mode, corner, "flat")], f"{mode} {corner} flat top")
+            header = [f"  {top} with the block as {instance}; worst setup {worst['max']:.4f} ns and hold "
+                      f"{worst['min']:.4f} ns with the block flat"]
+            if unconnected:
+                header.append(f"  block pins left open in the top: {' '.join(sorted(unconnected))}")
+            compared = compare(mode, corner, flat, model, rows)
+            runs += summary(mode, corner, compared, header) + [""]
+            figures += compared
+    stale = stale_rows(rows, figures, arguments.modes, arguments.corners)
+    return verdict("integration_timing", figures, runs, report, stale)
 
 
 def check():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True, help="folder of the hand-off views")
-    parser.add_argument("--database", type=Path, required=True, help="the final database the views came from")
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off's output folder of the block")
     parser.add_argument("--root", type=Path, default=ROOT, help="the checkout whose constraints sign-off read")
-    parser.add_argument("--sdc", type=Path, help="the mode's SDC, default constraints/func.sdc under the root")
-    parser.add_argument("--mode", default="func", help="sign-off's name of that mode")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=sorted(MODEL_NAMES))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast", "typ"], choices=sorted(SIGNOFF_CORNERS))
+    parser.add_argument("--listed", type=Path, default=LISTED_DOCUMENT, help="document with the listed figures")
+    parser.add_argument("--section", default=LISTED_SECTION, help="its section that holds them")
+    parser.add_argument("--report", type=Path, help="file for the summary tables")
+    parser.add_argument("--top-netlist", type=Path, nargs="*", help="Verilog of a top; without it, the harness")
+    parser.add_argument("--top", help="the top's module")
+    parser.add_argument("--instance", help="path of the block's instance in the top")
+    parser.add_argument("--liberty", type=Path, nargs="*", default=[], help="further Liberty that the top needs")
+    parser.add_argument("--sdc-func", type=Path, nargs="*", help="the top's SDC in func")
+    parser.add_argument("--sdc-shift", type=Path, nargs="*", help="the top's SDC in shift")
     arguments = parser.parse_args()
-    arguments.sdc = arguments.sdc or arguments.root / "constraints" / "func.sdc"
-    folder = work_folder("views_timing")
-    log = folder / "comparison.txt"
-    log.write_text("")
-
-    worst = None
-    problems = []
-    for corner in arguments.corners:
-        rows, missing, extra = compare_corner(corner, arguments, folder)
-        report(corner, rows, missing, extra, log)
-        if missing:
-            count = sum(key[0] == "derated" for key in missing)
-            problems.append(f"{count} sign-off port figures missing from the {corner} model")
-        for row in rows:
-            if row["derates"] == "derated" or row["group"] == "clock insertion":
-                if worst is None or abs(row["difference"]) > abs(worst[0]["difference"]):
-                    worst = (row, corner)
-
-    if worst is None:
-        raise CheckError("no port figure compared")
-    row, corner = worst
-    passed = abs(row["difference"]) <= TOLERANCE and not problems
-    side = {True: ", optimistic", False: ", pessimistic", None: ""}[row["optimistic"]]
-    note = (f"{row['check']} of {row['port']} at the {corner} corner, model {row['model']:.3f} ns against "
-            f"{row['block']:.3f} ns{side}" + "".join(f"; {problem}" for problem in problems))
-    return result(NAME, passed, f"{abs(row['difference']):.3f}ns", f"{TOLERANCE:.3f}ns", note)
+    arguments.root = arguments.root.resolve()
+    if arguments.top_netlist is None:
+        return views_check(arguments)
+    return top_check(arguments)
 
 
 if __name__ == "__main__":
-    main(NAME, f"{TOLERANCE:.3f}ns", check)
+    main("integration_timing" if "--top-netlist" in sys.argv else "views_timing",
+         f"{OPTIMISM_LIMIT:.3f}ns/-{PESSIMISM_LIMIT:.3f}ns", check)

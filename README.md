@@ -12,30 +12,38 @@ also carries the technology set-up that later blocks on this kit inherit.
 
 ![Layout](runs/ric_top_layout.png)
 
-The sign-off command signs the design off: **release 1.1** is commit d24a61c,
-which brings R16's records and `runs/signoff.csv`. Its figures, in the table below, come from the release build R16
-(record `runs/r16_release.rst`): `make signoff` on 8 threads in a clean clone of commit
-be395af, with an empty build folder and the locked files beside it, which ended
-`SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`. Every check passed, in both modes at all three corners: `slack` (setup
-+0.526 ns, hold +0.044 ns at worst), `electrical` (no pin over a slew, capacitance or
-fanout limit), `clocks` (worst register clock pin 83.73 ps), antenna, DRC with every
+The sign-off command signs the design off: **release 1.2** is the commit that brings
+R18's record (`runs/r18_release.rst`). R18 is `make signoff` on 8 threads in a clean
+clone of commit 562c2d5, with an empty build folder and the locked files beside it,
+which ended `SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, with R16's figures: `slack` (setup +0.526 ns, hold +0.044 ns at
+worst, both modes at all three corners), `electrical` (no pin over a slew, capacitance
+or fanout limit), `clocks` (worst register clock pin 83.73 ps), antenna, DRC with every
 deck and the density deck, LVS, IR drop, the netlist checks, bench, mutants and
-coverage. The commits after be395af change records and documents only, so their stage
-inputs are R16's. A second sign-off run on R16's layout at commit dae8b92 compared
-the figures with `runs/signoff.csv` and ended `SIGNOFF PASS ric_top: 30 passed`.
+coverage. Its layout equals release 1.1's but for the metal fill of Metal1, Metal4 and
+Metal5, whose shape lists now match (technology note, section Taps and fill). The hand-off
+views, their timing checks and the integration top were then made again on R18's
+database at the release commit, as `runs/r18_release.rst` records.
 
-Two of the project's own checks stay open, and `make signoff` exits with status 2 on
-them; both stand in `signoff/pending` with their figures and causes:
+The hand-off timing models now carry sign-off's derates in every setup and hold arc, as
+tables over the input transition, with pin loads fitted to the block's own port nets,
+for both modes at all three corners (implementation note, section Hand-off views). The
+views timing check compares each model with flat timing of the block under a top's
+uncertainty and derates and finds no optimistic figure. A small integration top
+(`integration/`) places the block from its LEF, reaches every pin and times the top with
+the models and flat, with other drivers and loads. The kit's strict antenna deck marks
+five pins on the final GDS (48 markers, ratios 200.5 to 245.6 against 200), each listed
+with its cause in `signoff/pending`.
 
-- RC correlation (requirement 4): 41.5% of the 9,032 nets over 100 um are within 10% of
-  their extracted capacitance against the 90% asked, while all 200 worst paths are
-  within 5%. Per-layer values cannot follow the coupling of the dense nets, and five
-  tables of three kinds were tried (record `runs/rc_correlation_attempts.rst`).
-- The hand-off views' timing check: `make views` wrote and read back all eight views,
-  but `write_timing_model` drops the derates, so the models' input setup and hold
-  values are up to 0.382 ns optimistic against sign-off (implementation note, section
-  Hand-off views).
+One of the project's own checks stays open, and `make signoff` exits with status 2 on
+it: RC correlation (requirement 4), 41.5% of the 9,032 nets over 100 um within 10% of
+their extracted capacitance against the 90% asked, while all 200 worst paths are within
+5%. Per-layer values cannot follow the coupling of the dense nets, and five tables of
+three kinds were tried (record `runs/rc_correlation_attempts.rst`).
+
+Release 1.1 (commit d24a61c, build R16, record `runs/r16_release.rst`) had the same
+sign-off figures, with models that left the derates out (up to 0.382 ns optimistic on
+`apb_addr[9]`).
 
 Release 1.0 (commit 67b2946, build R13, record `runs/r13_release.rst`) ended
 `SIGNOFF OPEN` with `electrical` (214 pins over the 0.6 ns slew limit at the slow

@@ -1016,7 +1016,7 @@ views after the sign-off command. ``VIEWS_OUT`` moves the output, for example::
 
     make views VIEWS_RESULTS=<results folder> VIEWS_SIGNOFF=<sign-off output> VIEWS_OUT=build/views_other
 
-The rules are in ``flow/views.mk``, and each view is one tool command:
+The rules are in ``flow/views.mk``:
 
 .. list-table::
    :header-rows: 1
@@ -1035,11 +1035,11 @@ The rules are in ``flow/views.mk``, and each view is one tool command:
      - ``write_abstract_lef -bloat_occupied_layers`` in the flow's abstract step
        (``do-generate_abstract``)
      - none
-   * - timing model
-     - ``ric_top_slow.lib``, ``ric_top_fast.lib``, ``ric_top_typ.lib``
-     - ``write_timing_model`` in the same step, one session a corner, from the final SDC
-       without ``set_driving_cell``, the input transitions of the corner and sign-off's
-       SPEF of the corner
+   * - timing models
+     - ``ric_top_{slow,fast,typ}.lib`` (``func``),
+       ``ric_top_shift_{slow,fast,typ}.lib``
+     - ``write_timing_model``, one session a mode and corner, then every setup and hold
+       arc replaced by sign-off's derated values and the pin loads fitted (below)
      - slow, fast, typical
    * - netlist
      - ``ric_top.v``
@@ -1051,9 +1051,9 @@ The rules are in ``flow/views.mk``, and each view is one tool command:
      - the final stage's OpenRCX extraction (``6_final.spef``), copied
      - nominal
    * - constraints
-     - ``ric_top.sdc``
-     - ``constraints/func.sdc`` read on the final database with the tree built, then
-       ``write_sdc``
+     - ``ric_top.sdc``, ``ric_top_shift.sdc``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` read on the final database
+       with the tree built, then ``write_sdc``
      - slow, which picks the reference pins
 
 Timing models
@@ -1317,70 +1317,48 @@ The present rules ran on R09's ECO database and sign-off output into a scratch f
 (7.8 minutes on 2 threads, about 5 of them in the timing check below). Every view read
 back without a warning.
 
-Timing check against sign-off
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing check against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` also runs ``views-timing-check``, which compares each model's port figures
-with sign-off's own timing of the final database, corner by corner, and fails on a
-difference over 20 ps (project checks note, section Views timing). On R09 it fails on
-the inputs::
+``make views`` also runs ``views-timing-check`` (``flow/views_check.mk``,
+``scripts/views_ports.py`` and ``scripts/boundary_timing.tcl``). For each mode and corner
+it times one harness top three times in OpenSTA, one corner and one session each:
 
-    CHECK views_timing FAIL 0.398ns 0.020ns (setup of apb_addr[7] at the slow corner,
-    model 5.836 ns against 6.234 ns, optimistic)
+- the netlist view alone with sign-off's SPEF of the corner and the mode's own SDC. Its
+  worst setup and hold slack must equal sign-off's within 0.5 ps, which shows that the
+  netlist and SPEF are read as sign-off reads them.
+- the harness with the netlist view and sign-off's SPEF under the block's instance
+  (flat), and the harness with the mode's model. Both get the SDC that a top applies:
+  the mode's clocks at the harness ports, propagated, with the specification's
+  uncertainty, 5% derates on cells and nets, sign-off's drivers (sg13g2_buf_4) and loads
+  (10 fF), the mode's case analysis and reset bounds, and zero input and output delays
+  on every data port against its clock.
 
-In the release build R16 (release 1.1) it reads 0.382 ns (setup of ``apb_addr[9]`` at
-the slow corner, model 5.353 ns against 5.734 ns); every port group at all three
-corners is in the record's excerpt ``runs/r16/views_timing.txt``.
+At every block pin it takes the worst setup and hold slack on each side. It fails on any
+figure where the model's slack is better than flat (optimistic), on any more than 50 ps
+worse (pessimistic) unless the table in section Figures outside the check's limits lists
+it, on a figure on one side only, and on a listed row that matches no figure.
+``make integration-timing`` runs the same comparison on the integration top with its own
+SDCs (integration note, section Integration top).
 
-Without derates, the models give the ``clk_pix`` outputs, ``out_ready`` and the scan
-ports within 1 ps of sign-off, and the pixel inputs within 23 ps (``pix_sol`` and
-``pix_eol``, whose nets to their first cells are the longest). At the slow corner every
-``clk_apb`` figure is off by 20 to 32 ps, because the top times a port's driver into the
-model's lumped pin capacitance, where the block's resistive net shields part of it.
-Input buffers at the APB and ``clk_apb`` pins would shorten the nets that the model
-lumps.
-
-On-chip variation at the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``write_timing_model`` sets the SDC's derates aside, so the models' setup and hold
-constraints are nominal, while sign-off times the block's own paths with the 5% OCV
-derates. A top's derates reach the model's delay arcs but not its check arcs, so the
-outputs agree with sign-off and every input is optimistic, by about 5% of its data delay
-plus the clock latency. Until the models carry the derates, the top must add these
-differences to each input's setup and hold. The worst at the slow corner on R09
-(model minus sign-off, ns):
-
-==================  =====  ======  ======  =================================
-input group         ports  setup   hold    port at the worst
-==================  =====  ======  ======  =================================
-pixel inputs        101    -0.165  -0.181  ``pix_data[93]``, ``pix_sol``
-``out_ready``       1      -0.227  -0.114  ``out_ready``
-APB inputs          19     -0.398  -0.165  ``apb_addr[7]``
-scan inputs         7      -0.132  -0.129  ``scan_in[2]``
-==================  =====  ======  ======  =================================
-
-The APB outputs' earliest arrival is also 30 ps late in the model at the slow corner,
-which is optimistic for hold at the top. The R09 views record (section Causes and fixes)
-gives the median and worst of every port group at all three corners. A model writer that
-keeps the derates, or setup and hold arcs shifted by these figures, would close the gap.
-Neither is done.
+On the models written the old way (release 1.1's method, on R17's database) the check
+fails at +1.396 ns (``scan_in[7]``) and +0.382 ns on ``apb_addr[9]`` at the slow corner,
+the figure that release 1.1's own check gave. The figures of the present models, per port
+group, mode and corner, are in ``runs/r18/views_timing.txt`` and
+``runs/r18/integration_timing.txt``.
 
 Not checked
 ~~~~~~~~~~~
 
-- The timing models against flat timing of the block inside a top. There is no top yet.
-- The 12 model figures that ``func`` does not time (both resets, ``scan_en``,
-  ``scan_mode`` and ``scan_in[7]``), which come from the flow's SDC. They are listed, not
-  compared.
-- A ``shift`` SDC and model. Only the ``func`` mode is handed over.
 - The models give ``VDD`` and ``VSS`` as plain inputs without capacitance, not as supply
-  pins. Their constraint arcs are scalar, so the input slew at the top does not change
-  them.
+  pins.
+- The clock pins' transition. The clock-to-output arcs and the clock tree paths hold
+  sg13g2_buf_4's, and no other driver of the clock pins was timed.
 - LEF pin positions against the GDS, and DRC or LVS of the copied GDS. Sign-off runs
   both on the flow's GDS.
-- The figures of this section's tables come from R09's scratch run above; the release
-  builds R13 and R16 ran the same rules and are recorded with their own check lines.
+- The guards on the clock pins (12 ps early, 2 ps late) are set from what flat timing
+  gave on R17, not derived. The 9 ps by which three outputs' hold read worse in flat
+  timing than in the model with exactly fitted clock pins is not explained.
 
 ECO round
 ---------

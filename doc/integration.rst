@@ -5,15 +5,14 @@ Integration notes for ric_top
 column readout on its north edge, sends the compressed stream south towards the
 die-to-die serializer, and is controlled over APB from the same edge. The chip receives
 the views that ``make views`` writes (implementation note, section Hand-off views): GDS,
-abstract LEF, Liberty models at the slow, typical and fast corners, netlist, SPEF and the
-functional SDC. Everything visible at the ports and registers is specified in the
-interface note (Interface of ric_top).
+abstract LEF, Liberty models of the ``func`` and ``shift`` modes at the slow, typical and
+fast corners, netlist, SPEF and an SDC for each mode. Everything visible at the ports and
+registers is specified in the interface note (Interface of ric_top).
 
-The figures below come from the release build R12. The release build R13 (release
-1.0) differs from it only in the Metal2 and Metal3 fill and repeated every sign-off
-figure of R12 but the density deck's, so the tables keep their R12 labels. Neither
-build is signed off, and the section Open items at hand-off lists what R13 leaves
-open.
+Most tables below come from the release build R12, and keep its label. The release
+builds since (R13, R16 and R18) changed the ECO round and the metal fill, and R16 and
+R18 are signed off. Where a figure moved, the text gives the later run. The timing
+models, the integration top and the open items are from R18 (release 1.2).
 
 Footprint
 ---------
@@ -444,51 +443,61 @@ with the kit's SRAM views (technology set-up, section Views). Three caveats foll
   only, with its current taken at its pins. The power and IR figures of this note rest
   on them and are estimates. The SRAM's inside is not part of the static drop.
 
+Integration top
+---------------
+
+``integration/`` holds a small top that an integrator would write: one instance of
+``ric_top`` (``u_ric``) with every port on a top pin of the same name, and an SDC for each
+mode. Its drivers and loads differ from sign-off's: sg13g2_buf_2 on the pixel inputs,
+``out_ready``, the scan inputs and the resets, sg13g2_buf_8 on the APB inputs,
+sg13g2_buf_4 on the clocks, 25 fF on the stream outputs, 15 fF on ``scan_out`` and 5 fF
+on the APB outputs. Two targets use it:
+
+- ``make integration-floorplan`` reads the block's LEF into OpenROAD, places the block
+  FIXED on the grid of a 2318.40 x 1481.76 um die, places the 272 top pins, and shows
+  every block pin reached: each has an access point, and every top net is routed
+  globally without overflow and in detail without a violation. ``check_placement``
+  passes. It takes under 5 s.
+- ``make integration-timing`` times the top in OpenSTA twice in each mode and corner,
+  with the block's model and flat (``ric_top.v`` with sign-off's SPEF), and compares the
+  slack at every block pin as the views timing check does.
+
+Both ran on the views of release build R18 (``runs/r18_release.rst``).
+
 Open items at hand-off
 ----------------------
 
-The sign-off command ended ``SIGNOFF OPEN`` on R13, with 27 checks passed and
-``clocks`` and ``electrical`` open (R12 had also failed ``drc`` on the Metal2
-density). ``slack`` passes in both modes at every
-corner, recovery in ``shift`` included. Of the project's own checks, the SRAM clock
-order and the stage margins pass. What stays open is the same in both modes:
+Sign-off passes (``SIGNOFF PASS``, release build R18). What stays open:
 
-.. list-table:: Open sign-off items (R13)
+.. list-table:: Open items (R18)
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 22 50 28
 
    * - check
      - item
      - figure
-   * - ``electrical``
-     - pins over their slew limit at the slow corner, 0.6 ns or a macro pin's own
-       lower limit (worst RB1's ``A_REN``, 1.121 ns)
-     - 214 pins
-   * - ``electrical``
-     - the same at the typical corner (worst RB1's ``A_REN``, 0.658 ns against
-       0.476 ns) and at the fast corner (RB1's ``A_REN``)
-     - 12 and 1 pins
-   * - ``clocks``
-     - two ``clk_apb`` register clock pins at the typical corner, against 150 ps
-       (worst at the ``apb_rdata[1]`` register)
-     - 158.57 ps
    * - own ``rc_correlation``
      - nets over 100 um whose estimated capacitance is within 10% of extracted,
        against 90% (the 200 worst paths pass)
      - 41.5% of 9,032
-
-The slew and clock items lie inside the block. The density miss is in the block's own
-layout, but the rule is judged over the whole die (section Supply).
+   * - own ``antenna_strict``
+     - the kit's antenna deck made stricter as the sign-off notes give it marks two
+       gates at each of five pins, three of them inside SRAMs, each listed with its
+       cause in ``signoff/pending``. Two (245.6 and 224.0, tie-low nets into the SRAMs'
+       BIST address pins) are over the 220 that those notes let stand.
+     - 48 markers, ratio up to 245.6 against 200
 
 Not checked
 -----------
 
-- The block inside a chip. There is no chip yet, so the Liberty models have not been
-  compared with flat timing of the block in a top, and the chip's clock tree has not
-  met the latencies above.
+- The block inside a real chip. The integration top has no logic of its own and no
+  clock tree, so the chip's tree has not met the latencies above, and top-level wires
+  were not extracted.
+- Drivers outside sg13g2_buf_2 to sg13g2_buf_8 on the data pins, and clock pins driven
+  with another transition than sg13g2_buf_4's.
 - The views with the TopMetal2 fill removed, and chip-level DRC of the merged GDS.
-- A ``shift`` SDC for the top. Only the ``func`` mode is handed over.
-- The 12 model figures that ``func`` does not time (both resets, ``scan_en``,
-  ``scan_mode`` and ``scan_in[7]``). They come from the flow's SDC and are not compared.
+- ``scan_en`` and ``scan_mode`` in ``func``, and ``scan_en`` and ``scan_mode`` in
+  ``shift``, which each mode holds constant. They have no arc in the models and no
+  figure in flat timing.
 - The drop while rows stream, which is scaled from the workload and not simulated.
 - Drop along the TopMetal1 straps from a chip grid that does not reach every strap.

@@ -22,7 +22,7 @@ VIEWS_ORFS = $(ORFS) WORK_HOME=$(VIEWS_WORK) NUM_CORES=$(VIEWS_CORES) VIEWS_DIR=
 
 # SESSION SCRIPTS
 # Written into the work folder from the definitions below.
-$(VIEWS_WORK):
+$(VIEWS_WORK): | $(TECH_PLATFORM_STAMP)
 	mkdir -p $@
 
 $(VIEWS_WORK)/%.tcl: flow/views.mk | $(VIEWS_WORK)

@@ -31,6 +31,11 @@ for name in ("slack", "electrical", "clocks", "antenna"):
     for item in check["items"]:
         print(f"  {item['status']:5} {item['name']}: {item['text']}")
 PY
-# The hand-off views' timing against sign-off, every corner, as the views check wrote it
-V=$(dirname $(dirname $S))/views/work/views_timing.log
-{ echo "Views' timing check against sign-off, copied by runs/excerpts.sh from $V"; cat $V; } > $O/views_timing.txt
+# The hand-off views' timing against flat timing, the integration top and the strict
+# antenna deck, as their checks wrote them
+B=$(dirname $(dirname $S))
+for name in views_timing integration_timing; do
+  { echo "Copied by runs/excerpts.sh from $B/views/work/$name.txt"; cat $B/views/work/$name.txt; } > $O/$name.txt
+done
+{ echo "Copied by runs/excerpts.sh from $B/antenna_strict/antenna_strict.log and $B/integration/floorplan.log"
+  cat $B/antenna_strict/antenna_strict.log; grep "^integration-floorplan:" $B/integration/floorplan.log; } > $O/antenna_integration.txt

@@ -177,7 +177,9 @@ def compare(mode, corner, flat, model, rows):
                 figure["problem"] = "pessimistic"
             else:
                 figure["problem"] = None
-        if figure["problem"]:
+        # A listed reason excuses pessimism or a one-sided figure, never optimism.
+        figure["listed"] = None
+        if figure["problem"] and figure["problem"] != "optimistic":
             figure["listed"] = listing(rows, mode, corner, port, check)
         compared.append(figure)
     return compared

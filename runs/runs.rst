@@ -217,3 +217,13 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - 0
      - 1,030,942
      - r16_release.rst
+   * - R18
+     - 562c2d5 (release 1.2), views at 04f1013
+     - GDS, sign-off in both modes (SIGNOFF PASS), own checks, views with derated models, integration top
+     - +0.526 (sign-off)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 1,030,942
+     - r18_release.rst

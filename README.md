@@ -65,34 +65,38 @@ R06) before the grid was moved out of the channels, and has not been tried since
 
 ## Targets and measured results
 
-All figures are from R16 unless the run column says otherwise. R16's base stages
-repeated R13's figures, and its ECO round repeated trial T5's.
+All figures are from R18 unless the run column says otherwise. R18 repeated R16's
+sign-off figures, and its ECO round repeated trial T5's lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.526 ns (the output unit's clock-gate enable), no endpoint below zero; the SRAM read paths at +0.640 ns or more (R08: -0.136 ns) | R16 |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.044 ns at the fast corner, +0.155 ns at the slow corner, both modes | R16 |
-| Scan shift at 25 MHz | no negative slack | setup +5.539 ns, hold +0.044 ns, recovery +34.2 ns on the reset bypass under the 37.7 ns bound | R16 |
-| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R16 |
-| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.549 ns at the slow corner (pixel reset tree), worst capacitance 56.24 fF (RB0's `A_DOUT[25]`, limit 64 fF) | R16 |
-| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 83.73 ps; every SRAM clock ahead of its capture flops (31 ps at the closest, fast corner) | R16 |
-| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.85% after the ECO round | R16 |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R16 |
-| Static IR drop | 2.5% per rail | 0.99% on VDD and 0.44% on VSS at the workload's 98.5 mW, fed at the TopMetal1 pins (`ir` passes) | R16 |
-| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal2 39.60%, Metal3 41.15%, Activ 37.48%); LVS matches every pin, SRAMs as black boxes | R16 |
-| Idle power | at most 15% of load | 4.03% (4.728 mW idle against 117.342 mW, typical corner, extracted) | R16 |
-| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R16 |
-| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets (open); 200 of 200 paths (func) | R16 |
-| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | none below; margins 4.92, 2.45 and 2.17 ns from R09's data, worst losses 4.19, 1.96 and 1.95 ns | R16 |
-| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R16 |
+| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.526 ns (the output unit's clock-gate enable), no endpoint below zero; the SRAM read paths at +0.640 ns or more (R08: -0.136 ns) | R18 |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.044 ns at the fast corner, +0.155 ns at the slow corner, both modes | R18 |
+| Scan shift at 25 MHz | no negative slack | setup +5.539 ns, hold +0.044 ns, recovery +34.2 ns on the reset bypass under the 37.7 ns bound | R18 |
+| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R18 |
+| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.549 ns at the slow corner (pixel reset tree), worst capacitance 56.24 fF (RB0's `A_DOUT[25]`, limit 64 fF) | R18 |
+| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 83.73 ps; every SRAM clock ahead of its capture flops (31 ps at the closest, fast corner) | R18 |
+| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.85% after the ECO round | R18 |
+| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R18 |
+| Static IR drop | 2.5% per rail | 0.99% on VDD and 0.44% on VSS at the workload's 98.5 mW, fed at the TopMetal1 pins (`ir` passes) | R18 |
+| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal1 39.75%, Metal2 39.60%, Metal3 41.15%, Activ 37.48%); LVS matches every pin, SRAMs as black boxes | R18 |
+| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | 48 markers at 10 gates of 5 pins, ratios 200.5 to 245.6, each pin listed in `signoff/pending` (two over 220) | R17 GDS |
+| Hand-off models against flat timing | no optimistic figure; at most 50 ps pessimistic unless listed | none optimistic in either mode at any corner; worst pessimism 0.159 ns (`pix_data[72]` hold, a listed long port net) | R18 |
+| Integration top | block placed from its LEF, pins reached, model no better than flat | 272 pins routed without overflow or violation; none optimistic with sg13g2_buf_2 and buf_8 drivers and 5 to 25 fF loads; worst pessimism 0.320 ns (`pix_data[72]` hold, listed) | R18 |
+| Idle power | at most 15% of load | 4.03% (4.728 mW idle against 117.342 mW, typical corner, extracted) | R18 |
+| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R18 |
+| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets (open); 200 of 200 paths (func) | R18 |
+| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | none below; margins 4.92, 2.45 and 2.17 ns from R09's data, worst losses 4.19, 1.96 and 1.95 ns | R18 |
+| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R18 |
 | Cell count | about 32,000 | 37,515 logic cells at STEP_COUNT 4 (the specification's planned size, corrected from the first synthesis) | R01 |
-| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R16 |
-| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R16 |
+| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R18 |
+| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R18 |
 
-Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R16's report
-excerpts in `runs/r16/` (worst slack per mode, corner and check; every timing,
+Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R18's report
+excerpts in `runs/r18/` (worst slack per mode, corner and check; every timing,
 electrical, clock and antenna item; DRC and density; the global route's congestion; the
-check lines of sign-off and the own checks; the views' timing check).
+check lines of sign-off and the own checks; the views' and the integration top's timing
+against flat timing, and the same check on models written the old way).
 
 ## Test command
 
@@ -104,14 +108,15 @@ the two surviving mutants, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies and the floorplan targets), and runs `signoff run --early` on the placed
-database. It takes about 20 minutes on 15 cores.
+database. It took 10 minutes on 15 cores for commit c536232 (a clean clone, empty HOME).
 
 `make signoff` builds every stage to GDS, runs the ECO round, then the sign-off command
-with `--record`, the project's own checks (`make own-checks`) and the hand-off views
-(`make views`: GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views`).
-It took four hours on 8 threads for R16 (synthesis to the routed database 61 minutes,
-the ECO round 74, sign-off 86, own checks and views 18), and about five for R13, which
-shared the machine with other runs. It runs outside CI.
+with `--record`, the project's own checks (`make own-checks`), the hand-off views
+(`make views`: GDS, LEF, Liberty per mode and corner, netlist, SPEF and an SDC per mode
+in `build/views`, read back and timed against flat timing), the integration top (`make
+integration-floorplan integration-timing`) and the kit's strict antenna deck (`make
+antenna-strict`). It took 112 minutes on 8 threads for R17 (synthesis to sign-off 68
+minutes, sign-off 38), and four hours for R16 on another machine. It runs outside CI.
 
 ## Tools
 
@@ -131,7 +136,8 @@ shared the machine with other runs. It runs outside CI.
 | `tb/`, `tests/` | self-checking testbench, case generator and cases, model tests |
 | `tech/` | technology set-up: writes the platform copy into `build/platform` |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | ORFS configuration, hooks, floorplan script, ECO round, hand-off views |
+| `flow/` | ORFS configuration, hooks, floorplan script, ECO round, hand-off views and their checks |
+| `integration/` | a small top with the block as a hard macro, its SDC per mode and floorplan script |
 | `scripts/` | floorplan-target check and the project's own sign-off scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records, report excerpts and `signoff.csv` |

@@ -76,17 +76,22 @@ all 272 pins without overflow or violation::
 Strict antenna deck
 -------------------
 
-The kit's antenna deck, made stricter as the sign-off notes describe, ran on R17's
-final GDS, whose layout R18 repeats (716 s at 4 threads). It marks 48 shapes of
-Ant.b on Metal3 to TopMetal2 at ten gates of five pins, with ratios of 200.5 to 245.6
-against 200. Each pin is listed with its cause in ``signoff/pending``, and the check
-passes with them listed.
+The kit's antenna deck, made stricter as the sign-off notes describe, ran in R18's own
+``make signoff`` on its final GDS (about 12 minutes at 4 threads), as it had on R17's.
+Both mark the same 48 shapes of Ant.b on Metal3 to TopMetal2 at ten gates of five pins,
+with ratios of 200.5 to 245.6 against 200. Each pin is listed with its cause in
+``signoff/pending``, and the check passes with them listed
+(``runs/r18/antenna_integration.txt``).
+
+R18's ``make signoff`` ran from 20:17 to 22:40 (143 minutes, with the views' development and a
+CI run beside it) and exited with status 2, from the RC correlation check.
 
 What failed or went unchecked
 -----------------------------
 
 - The views of the release were not written by R18's own ``make signoff`` but by the
-  second clone, as above. R18's own views step ran the code of 562c2d5.
+  second clone, as above. R18's own views step ran the code of 562c2d5 and wrote and
+  read back twelve views, which were not timed against flat timing.
 - The two largest strict-antenna ratios (245.6 and 224.0) exceed the 220 that the
   sign-off notes let stand. They are not repaired.
 - The clock pins' guards of the models (12 ps early, 2 ps late) were set from R17's flat

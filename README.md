@@ -13,7 +13,8 @@ also carries the technology set-up that later blocks on this kit inherit.
 ![Layout](runs/ric_top_layout.png)
 
 The sign-off command signs the design off: **release 1.2** is commit 117aece, which
-brings R18's record (`runs/r18_release.rst`). R18 is `make signoff` on 8 threads in a clean
+brings R18's record (`runs/r18_release.rst`); the commits after it change records and
+this file only. R18 is `make signoff` on 8 threads in a clean
 clone of commit 562c2d5, with an empty build folder and the locked files beside it,
 which ended `SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt, levels,
 faults, record`, with R16's figures: `slack` (setup +0.526 ns, hold +0.044 ns at
@@ -80,7 +81,7 @@ sign-off figures, and its ECO round repeated trial T5's lines.
 | Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R18 |
 | Static IR drop | 2.5% per rail | 0.99% on VDD and 0.44% on VSS at the workload's 98.5 mW, fed at the TopMetal1 pins (`ir` passes) | R18 |
 | DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal1 39.75%, Metal2 39.60%, Metal3 41.15%, Activ 37.48%); LVS matches every pin, SRAMs as black boxes | R18 |
-| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | 48 markers at 10 gates of 5 pins, ratios 200.5 to 245.6, each pin listed in `signoff/pending` (two over 220) | R17 GDS |
+| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | 48 markers at 10 gates of 5 pins, ratios 200.5 to 245.6, each pin listed in `signoff/pending` (two over 220) | R18 |
 | Hand-off models against flat timing | no optimistic figure; at most 50 ps pessimistic unless listed | none optimistic in either mode at any corner; worst pessimism 0.159 ns (`pix_data[72]` hold, a listed long port net) | R18 |
 | Integration top | block placed from its LEF, pins reached, model no better than flat | 272 pins routed without overflow or violation; none optimistic with sg13g2_buf_2 and buf_8 drivers and 5 to 25 fF loads; worst pessimism 0.320 ns (`pix_data[72]` hold, listed) | R18 |
 | Idle power | at most 15% of load | 4.03% (4.728 mW idle against 117.342 mW, typical corner, extracted) | R18 |

@@ -348,9 +348,11 @@ The interface note (section Resets) states what each reset alone does. At the po
 - ``rst_pix_n`` alone drops ``out_valid`` at once, without padding a partly sent beat,
   and the frame in progress is lost. The pixel input takes no frame until the register
   domain has sent its configuration again, which needs no software. APB stays
-  available, and ``STATUS.PIX_RESET`` reads 1 meanwhile.
-- ``rst_apb_n`` alone holds ``apb_ready`` low during the reset and its release, so no
-  APB transfer is taken. The pixel side finishes its current frame. The reset value of
+  available, and ``STATUS.PIX_RESET`` reads 1 from 3 ``clk_apb`` cycles after the
+  assertion until then.
+- ``rst_apb_n`` alone holds ``apb_ready`` low during the reset and its release. A
+  transfer that meets it completes when ``apb_ready`` rises, on the register values
+  after the reset. The pixel side finishes its current frame. The reset value of
   ``CTRL.ENABLE`` (0) then reaches the pixel side, so later frames are ignored until
   software sets it again.
 

@@ -25,7 +25,7 @@ Ports
    * - ``clk_pix``
      - in
      - 1
-     - Pixel clock, 137 MHz (7.299 ns) in operation.
+     - Pixel clock, rated 137 MHz (7.299 ns).
    * - ``rst_pix_n``
      - in
      - 1
@@ -34,7 +34,7 @@ Ports
    * - ``clk_apb``
      - in
      - 1
-     - Register clock, 50 MHz, asynchronous to ``clk_pix``.
+     - Register clock, rated 50 MHz, asynchronous to ``clk_pix``.
    * - ``rst_apb_n``
      - in
      - 1
@@ -105,8 +105,8 @@ Ports
    * - ``apb_ready``
      - out
      - 1
-     - High whenever the register domain is out of reset. Transfers have no wait
-       states.
+     - High whenever the register domain is out of reset. Outside that reset,
+       transfers have no wait states.
    * - ``apb_slverr``
      - out
      - 1
@@ -133,6 +133,11 @@ Ports
 Every output is driven from a flip-flop, except ``scan_out`` after stitching,
 which comes from the last flip-flop of each chain.
 
+Either clock may run slower than its rated frequency, in any ratio to the other, and
+may stop at any time (the pixel input pauses with ``clk_pix``). A crossing in flight
+completes when the clock runs again. Cycle figures in this note count each clock's
+own cycles.
+
 Pixel input
 -----------
 
@@ -151,11 +156,13 @@ A well-formed frame looks like this:
 - No marker appears on beats 1 to 254.
 
 A frame is accepted when a beat with ``pix_sof`` arrives while the block is idle,
-the pixel domain holds a configuration (see Configuration transfer) and
-``CTRL.ENABLE`` in that configuration is 1. The configuration in force at that
-moment applies to the whole frame. Beats that arrive while the block is idle and
-carry no ``pix_sof`` are ignored without any report. A frame start that finds the
-block disabled is ignored, and so is every beat up to the next ``pix_sof``.
+that is with no frame open at the input (rows of an earlier frame may still be coded
+and sent). The pixel domain must also hold a configuration (see Configuration
+transfer), and ``CTRL.ENABLE`` in that configuration must be 1. The configuration in
+force at that moment applies to the whole frame. Beats that arrive while the block
+is idle and carry no ``pix_sof`` are ignored without any report. A frame start that
+finds the block disabled is ignored, and so is every beat up to the next
+``pix_sof``.
 
 The block has no input buffering beyond two rows, and it sustains rows back to
 back. Beat 0 of a row may follow beat 255 of the previous row in the next cycle.
@@ -179,8 +186,9 @@ block counts the error (``ERROR_COUNT``), sets ``STATUS.FRAMING`` and returns to
 idle. When the error is a ``pix_sof``, that same beat is then taken as the start of
 a new frame, under the usual acceptance rule. One framing error is counted per
 damaged frame. A ``pix_sof`` beat that itself breaks the beat-0 rules (no
-``pix_sol``) still starts the new frame, which is then damaged at once, so such a
-restart counts two errors.
+``pix_sol``, or ``pix_eol`` or ``pix_eof`` on it) still starts the new frame, which
+is then damaged at once, so such a restart counts two errors. A frame opened from
+idle by such a beat is accepted and counts one error.
 
 Block format
 ------------
@@ -272,7 +280,9 @@ bit in ``out_data[63]``. Two blocks fill three beats, and a row fills 192 beats.
   ``out_eol`` are low.
 
 With ``out_ready`` held high the block emits one row every 256 cycles with rows back
-to back, which is the sustained rate of eight pixels per cycle.
+to back, which is the sustained rate of eight pixels per cycle. With ``out_ready``
+high, the last beat of a row leaves 288 ``clk_pix`` cycles after the row's last
+input beat.
 
 Output buffering and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,28 +294,32 @@ nothing, provided every such period is followed by at least 24 cycles with
 ``out_ready`` high. Longer gaps are absorbed during line blanking or if the FIFO is
 emptier.
 
-The FIFO counts as full with 8 blocks in it, including a block whose beats are
-partly sent. A beat that leaves in the same cycle makes no room. When a block finds
-the FIFO full, the frame is cut:
+When a block arrives while 9 blocks that the receiver has not fully taken are
+waiting (8 in the FIFO, one in the gearbox and the output register), including a
+block whose beats are partly taken, the frame is cut. A beat that leaves in the same
+cycle makes no room. In a cut:
 
 - that block and every later block of the same frame are discarded;
-- blocks of the frame already in the FIFO are still sent;
+- blocks of the frame already waiting are still sent;
 - if the last sent block leaves half a beat open, the beat is completed with 32
   zero bits and sent without ``out_eol``;
 - ``DROP_COUNT`` is incremented and ``STATUS.OVERFLOW`` is set.
 
-The next frame starts normally with ``out_sof``. If its first block also finds the
-FIFO full, that frame is cut too and counted again. A receiver recognises a cut frame
-by an ``out_sof`` that arrives before the expected number of rows.
+The next frame starts normally with ``out_sof``. If its first block also arrives
+while 9 blocks are waiting, that frame is cut too and counted again. A receiver
+recognises a cut frame by an ``out_sof`` that arrives before the expected number of
+rows. A frame cut at its first block sends nothing and shows only in
+``DROP_COUNT``.
 
 Registers
 ---------
 
 Registers are 32 bits wide at byte offsets from the block's base. Reads and writes
-complete without wait states. Read data is taken in the setup phase of the
-transfer. A read or a write of an offset that is not listed returns
-``apb_slverr`` high, read data zero, and changes nothing. Writes to read-only
-registers and fields are ignored without error. Undefined fields read as zero.
+complete without wait states, except around a register-domain reset (see Resets).
+Read data is taken in the setup phase of the transfer. A read or a write of an
+offset that is not listed returns ``apb_slverr`` high, read data zero, and changes
+nothing. Writes to read-only registers and fields are ignored without error.
+Undefined fields read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -348,25 +362,33 @@ registers and fields are ignored without error. Undefined fields read as zero.
 
 ``CTRL`` and ``CONFIG`` read back what was last written. They reach the pixel
 domain in the background, as described below, and take effect at the next accepted
-frame start. ``CONFIG_BUSY`` is 1 while a value written to ``CTRL`` or ``CONFIG``
-has not yet reached the pixel domain. Software that must know which frame uses a
-setting polls ``CONFIG_BUSY`` until it reads 0 and then starts the sensor.
+frame start. ``CONFIG_BUSY`` is 1 while a value written to ``CTRL`` or ``CONFIG``, or
+one that must be sent again after a reset of either domain, has not yet reached the
+pixel domain. Software that must know which frame uses a setting polls
+``CONFIG_BUSY`` until it reads 0 and then starts the sensor. After a reset, only a
+read that starts 3 ``clk_apb`` cycles or more after the last reset assertion
+counts.
 
-``OVERFLOW`` and ``FRAMING`` are held in the pixel domain. A read shows them about
-three ``clk_apb`` cycles after the event. Writing 1 clears the bit. Reads after the
-write show the bit clear until the clear has reached the pixel domain and its
+``OVERFLOW`` and ``FRAMING`` are held in the pixel domain. A read that starts 4
+``clk_apb`` cycles or more after the event shows the bit. Writing 1 clears the bit.
+A clear acts in the pixel domain within 1 ``clk_apb`` and 3 ``clk_pix`` cycles of
+its write, or within 6 ``clk_apb`` and 9 ``clk_pix`` cycles when an earlier clear is
+still in flight, and also clears an event that arrives before it acts. Reads after
+the write show the bit clear until the clear has reached the pixel domain and its
 result has returned, so the bit never reads back set because of a clear still in
-flight. An event that arrives in the same ``clk_pix`` cycle as the clear sets the
-bit again, so the event is never lost.
+flight. An event that arrives in the ``clk_pix`` cycle in which the clear acts sets
+the bit again, so that event is not lost.
 
 The counters count in the pixel domain. A read returns the last snapshot, which
-is renewed continuously and is at most about 12 ``clk_apb`` cycles old while both
-clocks run. A counter read never waits for the pixel domain.
+is renewed continuously while both clocks run. A read that completes 10 ``clk_apb``
+and 7 ``clk_pix`` cycles or more after an event shows it (13 ``clk_apb`` cycles at
+the rated clocks). A counter read never waits for the pixel domain.
 
-``PIX_RESET`` is 1 from the assertion of ``rst_pix_n`` until the register domain
-has seen the pixel domain's reset and the pixel domain has been sent its
-configuration again. It also reads 1 after a register-domain reset until the two
-domains have agreed on their state again (see Resets).
+``PIX_RESET`` reads 1 in every read that starts 3 ``clk_apb`` cycles or more after
+the assertion of ``rst_pix_n``, until the register domain has seen the pixel domain's
+reset and the pixel domain has been sent its configuration again. It also reads 1
+after a register-domain reset until the two domains have agreed on their state again
+(see Resets).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -409,7 +431,9 @@ Pixel-domain reset alone (``rst_pix_n``):
 Register-domain reset alone (``rst_apb_n``):
 
 - ``apb_ready`` is low while the reset is asserted and during its synchronizer's
-  release, so no transfer is taken. All registers return to their reset values.
+  release. All registers return to their reset values. A transfer in progress at
+  the reset, or started during it, completes when ``apb_ready`` rises, on the
+  register values after the reset.
 - The pixel domain keeps running the current frame with its active configuration.
   The register domain first agrees a known state with the pixel domain, then sends
   the reset values of ``CTRL`` and ``CONFIG``. ``CTRL.ENABLE`` is then 0, so frames
@@ -433,8 +457,9 @@ Where requests meet
 
    * - Meeting
      - Outcome
-   * - Status event and W1C of that bit in the same ``clk_pix`` cycle
-     - The bit stays set.
+   * - Status event and W1C of that bit
+     - An event before the clear acts is cleared with it. An event in the
+       ``clk_pix`` cycle in which the clear acts, or later, leaves the bit set.
    * - Write to ``CTRL`` or ``CONFIG`` while a transfer is in flight
      - The write completes at once. The new value is sent after the current
        transfer ends.

@@ -185,7 +185,7 @@ are a few rows long, and rows are always 2048 pixels.
        does, at least the 8 blocks of the full FIFO sent after ``out_ready`` fell,
        nothing more of it, the next frame exact, ``DROP_COUNT`` 1,
        ``STATUS.OVERFLOW`` set and cleared by W1C. Then two cut frames back to back,
-       the second finding the FIFO still full and sending nothing, a cut frame
+       the second finding 9 blocks still waiting and sending nothing, a cut frame
        that also has a framing error (both counters), and four one-row frames cut
        0 to 3 cycles after the same output beat, so that the cuts fall at
        different points of the gearbox. The run prints how many cuts ended on a
@@ -217,7 +217,7 @@ are a few rows long, and rows are always 2048 pixels.
        sixteen resets of 6 ``clk_apb`` cycles, each after a frame start without
        ``pix_sol`` has counted an error, with their start moved by 0.75 cycles
        each time. ``ERROR_COUNT`` read at the twelfth ``clk_apb`` edge after each
-       release must be 0, because a snapshot is at most 12 cycles old.
+       release must be 0.
      - R6, S2 (review case 2), Resets, counter snapshot after a pixel reset
    * - ``reset_apb``
      - A ``CONFIG`` write, then ``rst_apb_n`` alone while its transfer is in flight,
@@ -260,7 +260,8 @@ for ``out_ready`` with rows back to back: a low period of up to 8 cycles loses
 nothing when every such period is followed by at least 24 high cycles. It names no
 longer single gap, so 8 cycles is also the longest single gap that must be
 absorbed. Beyond the limit the note only says that longer gaps may be absorbed, and
-a block that finds the FIFO full cuts the frame by the rules given there.
+a block that arrives while 9 blocks are waiting cuts the frame by the rules given
+there.
 
 .. list-table::
    :header-rows: 1
@@ -302,11 +303,11 @@ A sustained pattern beyond the limit must cut a frame that is long enough. With
 rows back to back a frame's blocks all arrive within 256 cycles a row, 12,288 bits
 a row, and only the beats of the high cycles in that time can leave. When the bits
 not yet sent exceed what the FIFO (8 blocks), the gearbox's half block and the
-output register can hold, 864 bits in all, some block must have found the FIFO
-full. This takes 5 rows at 9 low and 24 high and 11 rows at 8 low and 23 high. At
-8 low and 24 high the high cycles carry exactly the 192 beats of a row in every
-256 cycles, so no frame length makes a cut certain. The single 9-cycle gap is
-allowed either outcome. The bench checks a cut frame against the model's cut
+output register can hold, 864 bits in all, some block must have arrived while 9
+blocks were waiting. This takes 5 rows at 9 low and 24 high and 11 rows at 8 low
+and 23 high. At 8 low and 24 high the high cycles carry exactly the 192 beats of a
+row in every 256 cycles, so no frame length makes a cut certain. The single 9-cycle
+gap is allowed either outcome. The bench checks a cut frame against the model's cut
 stream and counts the cuts in ``DROP_COUNT``.
 
 A frame of the full 1,088 rows is not run. It takes about 280,000 cycles, about
@@ -671,8 +672,9 @@ Not covered
   limits).
 - The counter check after a pixel reset has a margin of about 2 ``clk_apb``
   cycles. Over the sixteen resets the counters are zero 5.8 to 9.8 cycles after the
-  release, and the read is taken at 11.8 cycles. The interface note gives the
-  12-cycle age as approximate, so a design change that adds a synchronizer stage to
-  the snapshot handshake may need the note and the check revised together.
+  release, and the read is taken at 11.8 cycles. The interface note bounds a
+  snapshot's age from an event and not from a reset release, so a design change
+  that adds a synchronizer stage to the snapshot handshake may need the note and
+  the check revised together.
 - That no macro reads and writes in one cycle (R1, R2, S3) is asserted in the RTL
   macro wrapper. The bench checks the outcome.

@@ -71,6 +71,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/channel_group.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
 # Chains are stitched once the flops have places, before repair buffers the new wires.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The root clock gates are fixed beside the clk_pix pin before the placer runs.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_gates.tcl
+# Hold is repaired after placement as well as after the tree, and setup works to the
+# placement's stage margin in scripts/stage_margins.csv.
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_SETUP_SLACK_MARGIN = 1.18
+export PLACE_HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
@@ -90,9 +97,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.03
-# Setup repair after the tree works to the tree's stage margin in scripts/stage_margins.csv,
-# which the margin check holds it to.
-export CTS_SETUP_SLACK_MARGIN = 2.45
+# Setup repair after the tree works to the tree's stage margin in scripts/stage_margins.csv.
+export CTS_SETUP_SLACK_MARGIN = 1.41
 
 # GLOBAL ROUTE
 # Repair and hold buffers in the channels join the row buffer's group before legalizing.
@@ -107,10 +113,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# Repair at global route works to zero slack, below the stage's margin of 2.17 ns. At
-# that margin it changed about 1,700 cells and the incremental route after it did not
-# finish in 33 minutes (trial M1).
-export GRT_SETUP_SLACK_MARGIN = 0
+# Setup repair at global route works to the stage's margin in scripts/stage_margins.csv.
+export GRT_SETUP_SLACK_MARGIN = 0.42
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64

@@ -1,9 +1,9 @@
 source [file join [file dirname $::env(PRE_CTS_TCL)] channel_group.tcl]
 
 # ROOT CLOCK GATES
-# The unit clock gates go next to the clk_pix pin and are fixed there, so that each gated
-# tree starts at the root. sg13g2_slgcp_1 cannot drive a tree on its own, so each gate
-# gets a trunk buffer beside it, and the tree is built from that buffer's net.
+# The unit clock gates were fixed next to the clk_pix pin before global placement, so that
+# each gated tree starts at the root. sg13g2_slgcp_1 cannot drive a tree on its own, so each
+# gate gets a trunk buffer beside it, and the tree is built from that buffer's net.
 set block [ord::get_db_block]
 set trunk_cell [[ord::get_db] findMaster $::env(TECH_CTS_TRUNK_BUF)]
 set pin_box [[$block findBTerm clk_pix] getBBox]
@@ -41,8 +41,6 @@ proc trunk_buffer {block master name x y input loads} {
 }
 
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-  $gate setLocation $x $pin_y
-  $gate setPlacementStatus PLACED
   set gated_net [[$gate findITerm GCLK] getNet]
   set loads {}
   foreach iterm [$gated_net getITerms] {
@@ -52,7 +50,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   trunk_buffer $block $trunk_cell [$gated_net getName]_trunk $x [expr {$pin_y - $row}] $gated_net $loads
   incr x [expr {max([[$gate getMaster] getWidth], [$trunk_cell getWidth])}]
-  utl::info FLW 812 "pre_cts: [$gate getName] and its trunk buffer placed beside the clk_pix pin"
+  utl::info FLW 812 "pre_cts: trunk buffer of [$gate getName] placed beside the clk_pix pin"
 }
 
 # UNGATED TRUNK

@@ -19,8 +19,9 @@ STAGES = {                                 # database, parasitics, clock tree bu
     "cts": ("4_cts", "placement", 1),
     "global_route": ("5_1_grt", "global_routing", 1),
 }
-# The flow's repair after the tree and at global route takes its setup margin from these.
-REPAIR_SETTINGS = {"cts": "CTS_SETUP_SLACK_MARGIN", "global_route": "GRT_SETUP_SLACK_MARGIN"}
+# The flow's setup repair at each stage works to that stage's margin.
+REPAIR_SETTINGS = {"placement": "PLACE_SETUP_SLACK_MARGIN", "cts": "CTS_SETUP_SLACK_MARGIN",
+                   "global_route": "GRT_SETUP_SLACK_MARGIN"}
 STEP = 0.01                                # ns
 # read_spef names every net and pin that the database lacks, so a SPEF of another database shows here.
 FOREIGN_SPEF = re.compile(r"STA-16(48|49|50)")
@@ -60,8 +61,8 @@ def check_config(path, margins):
     for stage, name in REPAIR_SETTINGS.items():
         if name not in settings:
             raise CheckError(f"{path.name} does not set {name}")
-        if float(settings[name]) > margins[stage] + 1e-9:
-            raise CheckError(f"{path.name} repairs {stage} to {name} = {settings[name]} ns, over the table's "
+        if abs(float(settings[name]) - margins[stage]) > 1e-9:
+            raise CheckError(f"{path.name} repairs {stage} to {name} = {settings[name]} ns, the table has "
                              f"{margins[stage]:.2f} ns")
         print(f"{stage}: repair margin {name} = {settings[name]} ns, stage margin {margins[stage]:.2f} ns")
 

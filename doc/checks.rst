@@ -234,29 +234,29 @@ the slack at that stage less its margin, and passes at zero. For each stage it p
 the median, 99th percentile and worst of ``slack_stage - slack_final``, the count below
 the margin and the endpoint at the worst, and then the ten pairs furthest below. It also
 writes a proposal, ``build/checks/margins/stage_margins_proposed.csv``, in which a
-stage's margin is its worst loss over all endpoints, rounded up to 10 ps.
-
-The judged margins in ``scripts/stage_margins.csv`` are that proposal for run R09: 4.92,
-2.45 and 2.17 ns for placement, the clock tree and global route, and 0 at sign-off. The
-``source`` column names the run and the endpoint that sets each. The implementation note
-(section Stage margins) derives them.
+stage's margin is its worst loss over all endpoints, rounded up to 10 ps. That proposal
+is a figure of the run, not a margin. The margins in ``scripts/stage_margins.csv`` (1.18,
+1.41 and 0.42 ns, and 0 at sign-off) come from run R19 by ``scripts/margin_basis.py``,
+which reads the check's slack files and sets apart the endpoints whose losses have known
+causes other than estimation. The ``source`` column names the run, the endpoints left
+out and the endpoint that sets each margin. The implementation note (section Stage
+margins) derives them.
 
 Before any timing the check fails when:
 
 - the table lacks a stage, gives sign-off a margin other than 0 or has a negative margin,
-- ``flow/config.mk`` does not set ``CTS_SETUP_SLACK_MARGIN`` or
-  ``GRT_SETUP_SLACK_MARGIN``, or sets either above its stage's margin.
+- ``flow/config.mk`` does not set ``PLACE_SETUP_SLACK_MARGIN``,
+  ``CTS_SETUP_SLACK_MARGIN`` or ``GRT_SETUP_SLACK_MARGIN``, or sets one to a value other
+  than its stage's margin.
 
 While timing, it fails when ``read_spef`` names a net or pin that the final database
 lacks (STA-1648 to STA-1650), or when a session gives no endpoint slack.
 
-On R09, with ``constraints/flow.sdc`` and its clock model at every stage, the check finds
-0 pairs. That is a consistency test only, because the margins come from the same data.
-With the SDCs that R09's flow wrote, which predate the clock model, one placement
-endpoint stays below. A2's margins left 1,794 pairs on the same timing.
+On run R20, the first run that repairs to these margins, the check fails with 828
+pairs, 825 of them on endpoints that the ECO round's hold repair costs over 0.3 ns
+(implementation note, section Stage margins).
 
-Limits: the margins rest on one run, and those of the tree and global route are set by
-the ECO round's buffers on the reset net. Only the slow corner is judged.
+Limits: the margins rest on one run, and only the slow corner is judged.
 
 Views timing
 ------------
@@ -355,9 +355,9 @@ and are not kept.
      - R09's base ``6_final.odb`` with the ECO round's SPEF beside it
      - ``FAIL - 0``, the SPEF ``names 1722 nets or pins that 6_final.odb lacks``
    * - stage margins
-     - a copy of ``flow/config.mk`` with ``CTS_SETUP_SLACK_MARGIN = 3.00``
-     - ``FAIL - 0``, ``repairs cts to CTS_SETUP_SLACK_MARGIN = 3.00 ns, over the table's
-       2.45 ns``
+     - a copy of ``flow/config.mk`` with ``PLACE_SETUP_SLACK_MARGIN = 1.10``, on R19
+     - ``FAIL - 0``, ``repairs placement to PLACE_SETUP_SLACK_MARGIN = 1.10 ns, the table
+       has 1.18 ns``
    * - stage margins
      - a copy of ``flow/config.mk`` without ``GRT_SETUP_SLACK_MARGIN``
      - ``FAIL - 0``, ``does not set GRT_SETUP_SLACK_MARGIN``

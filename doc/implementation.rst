@@ -336,10 +336,12 @@ Clock tree
 
 The pixel clock enters at the middle of the west edge. The six unit clock gates
 (``u_cg_lane0`` to ``u_cg_lane3``, ``u_cg_rowbuf`` and ``u_cg_output``, each an
-sg13g2_slgcp_1 inside ``ric_clock_gate``) are moved next to that pin and fixed there by
-``flow/pre_cts.tcl``. sg13g2_slgcp_1 comes in one size only, too weak for a tree, so each
-gate drives a trunk buffer (sg13g2_buf_16, the platform's trunk cell) beside it, and the
-tree of that unit is built from the buffer's net. The free-running flops, among them
+sg13g2_slgcp_1 inside ``ric_clock_gate``) are fixed next to that pin before global
+placement by ``flow/clock_gates.tcl``, so that placement and its repair already see the
+long enable nets that reach them there. sg13g2_slgcp_1 comes in one size only, too weak
+for a tree, so ``flow/pre_cts.tcl`` gives each gate a trunk buffer (sg13g2_buf_16, the
+platform's trunk cell) beside it, and the tree of that unit is built from the buffer's
+net. The free-running flops, among them
 the pixel port register, hang on a trunk buffer of their own, ``clk_pix_ungated``. The
 pin's net then has seven loads within 20 um of the pin.
 
@@ -525,7 +527,10 @@ Constraints
   the scan budget and, once the tree exists, the pixel tree's mean latency as well. After
   the first tree the enable missed it by up to 2.4 ns (run A1). They get one ``clk_apb``
   period (20 ns) instead, with ``set_max_delay -ignore_clock_latency``, in ``scan.sdc``
-  for ``scan_in[7]`` and in ``flow.sdc`` for the two controls.
+  for ``scan_in[7]`` and in ``flow.sdc`` for the two controls. The budget's reference
+  pin brings the pixel latency in at launch after the tree, so before the tree the flow
+  shortens both bounds by the clock model's 1.89 ns (section Clock model before the
+  tree).
 - ``set_max_transition`` is 0.6 ns, the slew that the don't-use list assumes.
 - The SRAM has slow, typical and fast Liberty, so it needs no extra derate for a
   typical-only view.
@@ -551,19 +556,25 @@ placement   ``GPL_ROUTABILITY_DRIVEN``          1             the read buses cro
 placement   ``ENABLE_DPO``                      0             the detailed improver ignores the region (DPL-0008)
 placement   ``PRE_DETAIL_PLACE_TCL``            channel hook  buffers in a channel join its group
 placement   ``POST_GLOBAL_PLACE_TCL``           scan_stitch   chains by location, before repair buffers them
+placement   ``PRE_GLOBAL_PLACE_SKIP_IO_TCL``    clock_gates   root clock gates fixed at the pin before placement
+placement   ``POST_RESIZE_TCL``                 place_repair  hold repair, setup repair to the stage margin
+placement   ``PLACE_SETUP_SLACK_MARGIN``        1.18 ns       the placement's stage margin
+placement   ``PLACE_HOLD_SLACK_MARGIN``         0.03 ns       as after the tree
 routing     ``MIN/MAX_ROUTING_LAYER``           Metal2/5      signals stay below TopMetal1
-tree        ``PRE_CTS_TCL``                     pre_cts       gates and trunks at the pin, SRAM clocks taken out
+tree        ``PRE_CTS_TCL``                     pre_cts       trunk buffers at the pin, SRAM clocks taken out
 tree        ``CTS_CLUSTER_SIZE``                8             the Liberty fanout limit binds clock nets too
 tree        ``CTS_BUF_DISTANCE``                200 um        100 um added 0.3 ns of insertion delay
 tree        ``SKIP_CTS_REPAIR_TIMING``          1             repair follows the SDC read with the tree built
 tree        ``POST_CTS_TCL``                    post_cts      SDC again, SRAM clocks, repair, legalization
 tree        ``HOLD_SLACK_MARGIN``               0.03 ns       a small margin for extraction after routing
+tree        ``CTS_SETUP_SLACK_MARGIN``          1.41 ns       the tree's stage margin
 global      ``PRE_GLOBAL_ROUTE_TCL``            channel hook  hold and repair buffers in a channel join its group
 global      ``GLOBAL_ROUTE_ARGS``               100 rounds    30 left three cells of Metal5 overflow
 global      ``SKIP_INCREMENTAL_REPAIR``         1             the flow's repair stalled on incremental routes
 global      ``SKIP_ANTENNA_REPAIR``             1             the same, for its antenna repair
 global      ``POST_GLOBAL_ROUTE_TCL``           post_global   repair, diodes, a second full route, report
 global      ``MAX_REPAIR_ANTENNAS_ITER_GRT``    5             rounds of diodes in that hook
+global      ``GRT_SETUP_SLACK_MARGIN``          0.42 ns       the global route's stage margin
 detailed    ``DETAILED_ROUTE_END_ITERATION``    64            the router's own limit, stated
 finishing   ``USE_FILL``                        1             metal fill from the platform's ``fill.json``
 ==========  ==================================  ============  =======================================================
@@ -573,53 +584,79 @@ Stage margins
 
 Placement, the clock tree and global route each have a setup margin, and sign-off has
 none. On the final run no endpoint's extracted slack may fall below its slack at an
-earlier stage less that stage's margin. The margins are in ``scripts/stage_margins.csv``
-with the data behind each one. Repair after the tree works to the tree's margin
-(``CTS_SETUP_SLACK_MARGIN`` in ``flow/config.mk``). Repair at global route works to zero
-(``GRT_SETUP_SLACK_MARGIN``): at its 2.17 ns margin the repair changed about 1,700 cells
-and the incremental route after it had not finished after 33 minutes (trial M1, record
-R09 stage margins). ``stage_margins.py`` fails when a repair margin is unset or larger
-than its stage's margin.
+earlier stage less that stage's margin. The margins are in ``scripts/stage_margins.csv``,
+and the flow repairs setup at each stage to its stage's margin.
 
-==============  ======  =======================================================  ==================
-stage           margin  endpoint that sets it                                    stage -> extracted
-==============  ======  =======================================================  ==================
-placement       4.92    ``u_apb_regs/apb_rdata[4]$_DFFE_PN0P_/D``                8.126 -> 3.208
-clock tree      2.45    ``u_row_buffer/pair_write[1]$_DFF_PN0_/RESET_B``         2.635 -> 0.195
-global route    2.17    ``u_row_buffer/u_rb0/read_pending$_DFF_PN0_/RESET_B``    2.364 -> 0.197
+==============  ======  ============================  ===============================================  ==================
+stage           margin  repair setting                endpoint that sets it                            stage -> extracted
+==============  ======  ============================  ===============================================  ==================
+placement       1.18    ``PLACE_SETUP_SLACK_MARGIN``  ``u_row_buffer/u_rb1/u_macro/A_DIN[45]``         6.687 -> 5.509
+clock tree      1.41    ``CTS_SETUP_SLACK_MARGIN``    ``u_row_buffer/address_b[7]$_DFF_P_/D``          3.486 -> 2.077
+global route    0.42    ``GRT_SETUP_SLACK_MARGIN``    ``u_lane3/u_feed/stage[147]$_DFF_P_/D``          3.453 -> 3.039
 sign-off        0
-==============  ======  =======================================================  ==================
+==============  ======  ============================  ===============================================  ==================
 
-We derived them from run R09:
+We derived them from run R19, ``make finish eco`` of release 1.2's flow on 8 threads:
 
-- Every constrained endpoint was timed at the slow corner on the base flow's placement,
-  tree and global-route databases, and on the ECO round's final database with its own
-  extraction, which is the database that sign-off reads.
-- Every stage read ``constraints/flow.sdc`` with the tree flag that the flow had there,
-  so placement carries the clock model below.
-- A stage's margin is its worst ``slack_stage - slack_final`` over all of its endpoints,
-  rounded up to 10 ps. The earlier rule took only endpoints below 1.0 ns and left 1,161
-  pairs below their margins in R09.
+- Every constrained endpoint was timed at the slow corner in the SDC that the flow wrote
+  beside each stage's database, on the base flow's placement, tree and global-route
+  databases and on the ECO round's final database with its own extraction, which is the
+  database that sign-off reads (``stage_slacks.tcl``, as in the margin check).
+- A stage's margin is its worst ``slack_stage - slack_final``, rounded up to 10 ps, over
+  every endpoint whose loss comes from estimation. ``scripts/margin_basis.py`` sets two
+  groups apart, whose losses have other causes, and computes the margins from the
+  slacks that the check wrote.
+- The worst loss is used rather than a percentile, because the rule holds for every
+  endpoint. A margin at the 99.9th percentile would leave about 27 endpoints of R19
+  below it.
 
-What sets them:
+================  =========  ======  ======  ======  ======
+R19, ns           endpoints  median  p99     p99.9   worst
+================  =========  ======  ======  ======  ======
+placement, all    26,913     -0.698  0.842   2.231   4.190
+placement, kept   26,229     -0.699  0.120   0.595   1.178
+tree, all         26,913     0.009   0.581   0.968   1.961
+tree, kept        26,548     0.008   0.534   0.893   1.409
+global, all       26,918     -0.035  0.502   0.660   1.952
+global, kept      26,553     -0.038  0.145   0.266   0.414
+================  =========  ======  ======  ======  ======
 
-- Placement. Hold repair after the tree adds the loss. The APB inputs have a minimum
-  budget of 0 ns against the 0.6 ns hold uncertainty of ``clk_apb``, so every input path
-  needs about 0.6 ns more delay at the fast corner. Repair puts its delay cells
-  (sg13g2_dlygate4sd3_1, about 0.62 ns each at the slow corner) at several branch points,
-  and the path from ``apb_addr[7]`` to ``apb_rdata[4]`` collects eight of them. These paths
-  had over 8 ns of setup slack, which nothing else bounds. The tree's latency accounts
-  for about 0.1 ns of the loss, because the port budgets count from the mean arrival at
-  every stage.
-- Tree and global route. The ECO round's design-rule repair split the ``rst_pix_n``
-  distribution with sg13g2_buf_1 cells, the last of which drives 1.42 ns of slew. The
-  reset then reaches the row buffer's flops 1.7 ns later, and the slow edge adds 0.43 ns
-  of recovery time. Against the base flow's own final database the same stages lose at
-  most 1.64 and 0.83 ns.
-- The base flow loses most on long nets. The row buffer's ``address_b`` registers sit
-  behind sg13g2_nand2_1 gates that drive 0.14 pF at 1.3 to 1.5 ns of slew after global
-  route, and the ``pair_select`` fan-out to the lane feeds crosses the die on nets that
-  extraction loads 20 to 50% more than the global-route estimate.
+The groups set apart:
+
+- At placement, 340 endpoints that lose over 0.5 ns between placement and the tree. The
+  flow now carries each of their three causes from placement on, and on trial T6 (this
+  flow, 6 threads) no endpoint lost more than 0.213 ns from placement to the tree,
+  against 4.316 ns in R19.
+
+  - Hold repair after the tree put delay cells on the APB input paths, whose minimum
+    budget of 0 ns meets the 0.6 ns hold uncertainty of ``clk_apb`` (``apb_rdata[1]``,
+    7.980 to 3.790 ns). ``flow/place_repair.tcl`` repairs hold after placement as
+    well, so these cells are in the placement's slack.
+  - The root clock gates were moved to the ``clk_pix`` pin after placement. The enable
+    of ``u_cg_output`` then reached it over a net of 0.275 pF at 3.7 ns of slew, and its
+    gating check lost 3.81 ns. The gates are now fixed at the pin before global
+    placement, and the clock model gives them their own latency (section Clock model
+    before the tree).
+  - The scan bounds into the register file (``scan_en``, ``scan_mode``, ``scan_in[7]``)
+    count the reference pin's latency after the tree only, about 2.0 ns. Before the
+    tree the bound is now shorter by the model's latency.
+
+- At every stage, 365 endpoints that the ECO round costs over 0.3 ns. In shift both
+  tester clocks are one domain, so the paths between the domains get hold checks there
+  that the flow's SDC cuts, and only the ECO round's last pass repairs them. Its delay
+  cells cost the synchronizer inputs of ``u_status_sync`` and ``u_input`` up to 1.95 ns
+  (``u_sync_clear_request/stage1``, 4.310 to 2.349 ns after the tree) and scan inputs up
+  to 0.92 ns. This cause is not mended, so these endpoints stay in the rule (section
+  Repair to the margins).
+
+What sets the margins:
+
+- Placement. The write data of RB1 and RB3 (``A_DIN[45]`` and ``A_DIN[47]``, 1.18 and
+  0.91 ns). We did not trace these paths.
+- Clock tree. The row buffer's address registers and the lane feeds behind the
+  ``pair_select`` fan-out, on nets that cross the die and that extraction loads more
+  than the placement estimate.
+- Global route. The same lane feeds, up to 0.41 ns.
 
 Clock model before the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,6 +671,7 @@ setting                         ``clk_pix``  ``clk_apb``
 ==============================  ===========  ===========
 latency (ns)                    1.89         0.95
 setup uncertainty added (ns)    0.72         0.23
+root clock gates' latency (ns)  0.42
 ==============================  ===========  ===========
 
 - The latencies are the mean register latencies of R09's final database at the slow
@@ -643,80 +681,69 @@ setup uncertainty added (ns)    0.72         0.23
   error. The worst over register and port paths is 0.715 ns for ``clk_pix`` (the pixel
   input into ``u_input/write_data[57]``, where the derate makes the reference pin late and
   the capture flop early) and 0.227 ns for ``clk_apb``. The median is 0.08 ns.
-- The post-tree reading of the SDC creates the clocks afresh, which drops the latencies,
-  and sets the uncertainties back to the specification's.
-
-Two classes are left out of the model:
-
-- The six root clock gates arrive 0.25 to 0.86 ns after the pin, not 1.89 ns, so their
-  gating checks read 1.4 to 2.0 ns optimistic before the tree. A latency on their clock
-  pins would mend that, but under ideal clocks OpenSTA passes a pin's latency on to every
-  register behind it. The pin latency also survives the second reading of the SDC and
-  then overrides the propagated arrival at that pin.
-- ``set_max_delay -ignore_clock_latency`` from a port whose budget has a reference pin
-  (``scan_en`` and ``scan_mode`` in the flow's SDC, ``scan_in[7]``, all into the register
-  file) counts the reference pin's latency at launch after the tree and nothing before
-  it. These 109 endpoints lose 2.2 ns and keep at least 11 ns of slack.
-
-On R09's placement the model moves the median loss from +0.031 to -0.688 ns, the 99th
-percentile from 1.468 to 1.119 ns and the worst from 5.151 to 4.918 ns.
-
-Corners and modes
-~~~~~~~~~~~~~~~~~
-
-The margins are derived at the slow corner in the flow's SDC. The same comparison in
-the other corner and the sign-off modes gave these worst losses on R09 (ns). The mode
-SDCs carry no clock model.
-
-==================================  =========  ==========  ============
-final database, corner, SDC         placement  clock tree  global route
-==================================  =========  ==========  ============
-ECO, slow, ``flow.sdc`` (adopted)   4.918      2.440       2.168
-ECO, fast, ``flow.sdc``             1.957      0.954       0.842
-ECO, slow, ``func.sdc``             5.148      2.435       1.962
-ECO, slow, ``shift.sdc``            5.148      2.440       2.168
-base flow, slow, ``flow.sdc``       4.918      1.644       0.834
-==================================  =========  ==========  ============
+- The gates' latency is the mean clock arrival at their ``CLK`` pins after R19's tree,
+  0.27 to 0.88 ns. Under an ideal clock a pin latency passes on to every register
+  behind the pin, so each gate's ``GCLK`` gets the registers' 1.89 ns back.
+- The scan bounds from ``scan_en``, ``scan_mode`` and ``scan_in[7]`` into the register
+  file are shorter by 1.89 ns, the latency that the budget's reference pin brings in
+  once the tree exists.
+- The post-tree reading of the SDC creates the clocks afresh, which drops the clock
+  latencies, sets the uncertainties back to the specification's and unsets the pin
+  latencies, which would otherwise survive and override the propagated arrival.
 
 Repair to the margins
 ~~~~~~~~~~~~~~~~~~~~~
 
-- Placement repairs no setup. Its resizer step repairs design rules only, and the
-  flow's separate placement repair step is not part of its chain. Timing-driven global
-  placement weights nets by the slack that the model gives, so the placement margin
-  serves the check alone.
+- After placement, ``flow/place_repair.tcl`` (``POST_RESIZE_TCL``, before legalization)
+  repairs setup to the placement margin and hold with a margin of 0.03 ns, at both
+  corners in one call.
 - ``flow/post_cts.tcl`` and ``flow/post_global_route.tcl`` set ``SETUP_SLACK_MARGIN`` to
   their stage's margin before the flow's repair call, which repairs setup and then hold
-  at both corners. Hold repair can refuse a buffer that takes setup below the setup
-  margin, but in trial M1 it inserted the same 812 buffers after the tree with the
-  margin as without it.
-- Repair cannot reach the margin on most endpoints and stops there. After the tree in
-  trial M1 it started with 9,398 endpoints below 2.45 ns and ended with 4,649, limited
-  by RB0's read path.
+  at both corners.
+- ``stage_margins.py`` fails when a repair setting is unset or differs from its stage's
+  margin.
 
-Trial M1 ran the flow from this checkout on 4 threads through the tree and into global
-route. The tree stage was also repeated on M1's placement with the margin at zero:
+Repair in run R20 (``make signoff`` of commit 0ce1486, 8 threads), slow corner in the
+flow's SDC:
 
-================================  ===========  ===========  ===========
-figure after the tree             R09          M1, 0 ns     M1, 2.45 ns
-================================  ===========  ===========  ===========
-setup WNS, slow (ns)              -0.012       +0.064       +0.244
-setup TNS, slow (ns)              -0.033       0            0
-hold WNS, slow / fast (ns)        0.055/0.030  0.054/0.029  0.054/0.029
-cells resized by setup repair     5            5            383
-hold buffers                      834          812          812
-standard cells                    55,214       55,166       55,168
-standard-cell area (um2)          976,214      975,666      977,176
-================================  ===========  ===========  ===========
+==============  ==============  ================================  ================
+stage           setup margin    repair                            worst after
+==============  ==============  ================================  ================
+placement       1.18            479 resized, 8 buffers, 798 hold  setup -0.104 (model), hold +0.030
+clock tree      1.41            143 resized, 1 buffer, 45 hold    setup +0.648, hold +0.032
+global route    0.42            no setup miss, 1 hold buffer      setup +0.334, hold -0.304 (fast)
+==============  ==============  ================================  ================
 
-The margin costs 0.15% of cell area and half a minute of repair after the tree, and it
-lifts the worst path, RB0's read path, by 0.18 ns.
+At global route the hold repair found 212 endpoints and inserted one buffer
+(RSZ-0064), and left the fast corner at -0.304 ns for the ECO round. We did not confirm
+whether the setup margin is what held it back.
 
-At global route the margin is costly. Repair there took 8 minutes and resized 1,205
-cells, added 111 buffers and swapped pins on 417, for 0.4% more area, although the worst
-path (RB0's read path again) stopped improving after three resizes, at +0.443 ns on
-global-route estimates. The incremental route that follows the repair had not finished
-33 minutes later, when we stopped M1. In R09 the whole hook took 16 minutes.
+The rule on the final run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R20 fails the rule: 828 pairs of endpoint and stage fall below their bound (12 at
+placement, 115 after the tree, 701 at global route, ``runs/r20/stage_margins.txt``).
+825 of them are endpoints that the ECO round costs over 0.3 ns against the base flow's
+own final database, the group that the margins set apart. The worst is
+``u_status_sync/u_sync_clear_request/stage1`` ``D``, 4.203 ns at global route and
+1.554 ns extracted, 2.229 ns below its bound. The ECO round cost 759 endpoints over
+0.3 ns in R20, against 365 in R19, because it also repaired the hold that global route
+left. The other 3 pairs are lane feeds at global route, up to 0.074 ns below
+(``u_lane3/u_feed/stage[118]``, 3.477 to 2.983 ns). From placement to the tree R20 lost
+at most 0.245 ns (R19: 4.316 ns). Requirement 5 is a miss, listed in
+``signoff/pending``. The mend is to repair hold in shift, and the hold that global
+route leaves, before global route, so that the stages see the delay cells.
+
+Not checked
+~~~~~~~~~~~
+
+- The margins rest on one run, R19, of release 1.2's flow. R20 is the first run of the
+  mended flow from placement to sign-off.
+- The fast corner and the sign-off modes were not compared for R19.
+- The check and the flow read the nominal extraction. Sign-off's slow corner carries
+  12% more capacitance.
+- The clock model's latencies and uncertainties follow R09's tree, and the gates'
+  latency R19's.
 
 Running the flow
 ----------------
@@ -1475,8 +1502,6 @@ Open items
   Views), so the fast corner mixes temperatures.
 - The detailed improver is off because it breaks the regions, which costs about 4% of
   wire length on the stand-in design used to set up the flow.
-- Repair at global route works to zero setup slack rather than to the stage's margin
-  (section Stage margins).
 - Up to release 1.0 the ECO round buffered only macro outputs and put register clock-pin
   buffers on their flop for the legalizer, which left 214 slew pins and 2 clock pins
   (R12, R13). The ECO code described above closed both classes on trial T5 (records

@@ -124,8 +124,12 @@ runs:
   own first full pass, and its correlation with extraction is checked on the same pass
   (project checks note, section RC correlation).
 - The stage margins. ``scripts/stage_margins.csv`` holds those of ``ric_top`` from its
-  run A2 and is not part of the platform. The block runs ``stage_margins.py`` on its
-  own first full pass (project checks note, section Stage margins).
+  run R19 (1.18, 1.41 and 0.42 ns for placement, the tree and global route) and is not
+  part of the platform. They come from the correlation of each stage's setup slack with
+  the extracted slack over every endpoint, less the endpoints whose losses have other
+  causes (implementation note, section Stage margins). A block takes them as a start,
+  runs ``stage_margins.py`` and ``margin_basis.py`` on its own first full pass and sets
+  its repair settings to its own margins (project checks note, section Stage margins).
 - The grid's strap pitch and positions. ``topmetal1_pitch`` and ``topmetal1_offset``
   suit the rows and floorplan of ``ric_top``, where a smaller die put two strap columns
   inside a row-buffer channel and stopped global routing (run R06). ``sram_metal5_pitch``

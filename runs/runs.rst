@@ -227,3 +227,33 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - 0
      - 1,030,942
      - r18_release.rst
+   * - R19
+     - e5f149a (release 1.2's flow)
+     - GDS after the ECO round, margin check (no sign-off)
+     - +0.295 (flow SDC, ECO final)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - r19_stage_margins.rst
+   * - T6
+     - 0ce1486's flow, 6 threads, margins 1.10/2.45/0
+     - tree, then stopped in the ECO round
+     - +0.649 (after the tree)
+     - 0
+     - +0.033 (after the tree)
+     - -
+     - -
+     - -
+     - r19_stage_margins.rst
+   * - R20
+     - 0ce1486
+     - GDS after the ECO round, sign-off items up to power (slack, electrical and clocks fail), margin check fails with 828 pairs
+     - +0.571 (sign-off)
+     - 0
+     - -0.104 (fast)
+     - 0
+     - -
+     - -
+     - r20_margin_run.rst

@@ -36,6 +36,19 @@ the models and flat, with other drivers and loads. The kit's strict antenna deck
 five pins on the final GDS (48 markers, ratios 200.5 to 245.6 against 200), each listed
 with its cause in `signoff/pending`.
 
+The flow after release 1.2 repairs setup to the stage margins of requirement 5 at
+placement, after the tree and at global route, with margins taken from the correlation
+data of run R19 (1.18, 1.41 and 0.42 ns; implementation note, section Stage margins).
+Its first layout, run R20 (`make signoff` of commit 0ce1486, record
+`runs/r20_margin_run.rst`), is not signed off: `slack` (hold -0.104 ns at the fast
+corner, 4 endpoints), `electrical` (20 slew pins in the lane 3 trunk tree, worst
+0.925 ns) and `clocks` (port skew 0.838 ns on `clk_pix`) fail, and the stage-margin
+rule fails with 828 pairs, 825 of them on endpoints that the ECO round's hold repair
+costs the slack. Requirement 5 is therefore a miss at this commit, listed in
+`signoff/pending` with the three sign-off items. Release 1.2 is the signed-off design,
+built from its own commit. The own checks, views, integration top and strict antenna
+deck were not run on R20.
+
 One of the project's own checks stays open, and `make signoff` exits with status 2 on
 it: RC correlation (requirement 4), 41.5% of the 9,032 nets over 100 um within 10% of
 their extracted capacitance against the 90% asked, while all 200 worst paths are within
@@ -66,8 +79,9 @@ R06) before the grid was moved out of the channels, and has not been tried since
 
 ## Targets and measured results
 
-All figures are from R18 unless the run column says otherwise. R18 repeated R16's
-sign-off figures, and its ECO round repeated trial T5's lines.
+All figures are from R18, the build of release 1.2, unless the run column says
+otherwise. R18 repeated R16's sign-off figures, and its ECO round repeated trial T5's
+lines. The flow at later commits gives R20, whose misses are listed above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -87,7 +101,7 @@ sign-off figures, and its ECO round repeated trial T5's lines.
 | Idle power | at most 15% of load | 4.03% (4.728 mW idle against 117.342 mW, typical corner, extracted) | R18 |
 | Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R18 |
 | RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets (open); 200 of 200 paths (func) | R18 |
-| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | none below; margins 4.92, 2.45 and 2.17 ns from R09's data, worst losses 4.19, 1.96 and 1.95 ns | R18 |
+| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 1.18, 1.41 and 0.42 ns from R19's correlation data, repaired to by the flow; 828 pairs below on R20, 825 of them on endpoints that the ECO round's hold repair costs over 0.3 ns, worst 2.229 ns below (`u_status_sync/u_sync_clear_request/stage1`). Release 1.2's margins (4.92, 2.45, 2.17 ns) passed on R18 but judged no near-critical endpoint | R19, R20 |
 | Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R18 |
 | Cell count | about 32,000 | 37,515 logic cells at STEP_COUNT 4 (the specification's planned size, corrected from the first synthesis) | R01 |
 | Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R18 |
@@ -109,7 +123,8 @@ the two surviving mutants, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies and the floorplan targets), and runs `signoff run --early` on the placed
-database. It took 10 minutes on 15 cores for commit c536232 (a clean clone, empty HOME).
+database. It took about 20 minutes for commit 0ce1486 (a clean clone, empty HOME, at low
+priority beside two flow runs), and 10 minutes on 15 cores for commit c536232.
 
 `make signoff` builds every stage to GDS, runs the ECO round, then the sign-off command
 with `--record`, the project's own checks (`make own-checks`), the hand-off views

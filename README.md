@@ -13,8 +13,8 @@ also carries the technology set-up that later blocks on this kit inherit.
 ![Layout](runs/ric_top_layout.png)
 
 The sign-off command signs the design off: **release 1.2** is commit 117aece, which
-brings R18's record (`runs/r18_release.rst`); the commits after it change records and
-this file only. R18 is `make signoff` on 8 threads in a clean
+brings R18's record (`runs/r18_release.rst`). Commit 0ce1486 and later change the flow
+(see below), so release 1.2 is built from its own commit. R18 is `make signoff` on 8 threads in a clean
 clone of commit 562c2d5, with an empty build folder and the locked files beside it,
 which ended `SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt, levels,
 faults, record`, with R16's figures: `slack` (setup +0.526 ns, hold +0.044 ns at

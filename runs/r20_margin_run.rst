@@ -13,7 +13,8 @@ Sign-off
 --------
 
 The sign-off command's items as they stood (``r20/signoff_summary_partial.txt``, the
-command had not ended): every item that had finished passed except three.
+command had not ended, DRC was still running): every item that had finished passed
+except three, among them LVS, IR drop, antenna, gate-level simulation and mutants.
 
 - ``slack``: hold misses at 4 endpoints, worst -0.104 ns at the fast corner in both
   modes, ``u_row_buffer/u_rb1/read_data[42]`` to ``u_lane1/u_feed/stage[186]`` ``D``

@@ -587,7 +587,7 @@ global      ``PRE_GLOBAL_ROUTE_TCL``            pre_global    buffers in a chann
 global      ``GLOBAL_ROUTE_ARGS``               100 rounds    30 left three cells of Metal5 overflow
 global      ``SKIP_INCREMENTAL_REPAIR``         1             the flow's repair stalled on incremental routes
 global      ``SKIP_ANTENNA_REPAIR``             1             the same, for its antenna repair
-global      ``POST_GLOBAL_ROUTE_TCL``           post_global   repair, diodes, a second full route, hold, report
+global      ``POST_GLOBAL_ROUTE_TCL``           post_global   repair, diodes, a second full route, setup and hold, report
 global      ``MAX_REPAIR_ANTENNAS_ITER_GRT``    5             rounds of diodes in that hook
 global      ``GRT_SETUP_SLACK_MARGIN``          0.42 ns       the global route's stage margin
 detailed    ``DETAILED_ROUTE_END_ITERATION``    64            the router's own limit, stated
@@ -732,7 +732,8 @@ global route    0.42            no setup miss, 1 hold buffer      setup +0.334, 
 At global route the hold repair found 212 endpoints and ended at +0.026 ns (RSZ-0064
 for the margin of 0.03 ns), and the stage's full route then routed the clock nets
 otherwise and left the fast corner at -0.304 ns for the ECO round. The stage now repairs
-hold again after the full route and routes the design in full once more. In run R23
+setup to its margin and hold again after the full route and routes the design in full
+once more. In run R23
 (commit c6d8de4) the two hold repairs inserted 322 and 286 buffers, and the stage ended
 at setup +0.080 ns at the slow corner and hold -0.039 ns at the fast corner; without the
 second repair the same database ended at hold -0.158 ns (trial G4, record R21 to R23).

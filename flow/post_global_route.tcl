@@ -23,19 +23,23 @@ check_placement -verbose
 # Stops on any overflow, as the first route does.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::global_route_congestion_report
 
-# HOLD AFTER THE FULL ROUTE
-# The full route gives the clock nets other routes than the short rounds of the repair
-# did, and with them other arrivals. On run R20 hold went from +0.026 ns after the
-# repair to -0.304 ns at 212 endpoints after the full route, and the ECO round found no
-# room near four of them. Hold is repaired again on this route, with the stage's setup
-# margin, and the whole design is routed once more, with no overflow allowed. An
+# SETUP AND HOLD AFTER THE FULL ROUTE
+# The full route gives the nets other routes than the short rounds of the repair did,
+# and with them other delays and clock arrivals. On run R20 hold went from +0.026 ns
+# after the repair to -0.304 ns at 212 endpoints after the full route, and the ECO round
+# found no room near four of them. On run R24 the setup repair above found no endpoint
+# under the stage margin, but on the full route the worst setup slack was 0.080 ns, and
+# the row buffer's pair_select path into u_lane2/u_feed/stage[97] read 0.370 ns through
+# sg13g2_buf_1 stages and lost 0.70 ns more to the routed extraction. Setup is repaired
+# to the stage margin and hold again on this route, and the whole design is routed once
+# more, with no overflow allowed. An
 # incremental route of only the changed nets detoured them around the channel mouths
 # instead: one net of the row buffer's pair_select tree came to 0.24 pF, and setup to
 # -1.361 ns (run R22).
 estimate_parasitics -global_routing
 grt::set_congestion_iterations 5
 grt::set_allow_congestion 1
-repair_timing_helper -hold
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::global_route_congestion_report

@@ -254,7 +254,9 @@ placement repair buffers the new wires. The script works on the database alone:
   and the last flop's ``Q`` drives ``scan_out[i]`` through an output buffer. The RTL
   ties ``scan_out`` low, and those tie cells are removed. ``scan_en`` drives every
   ``SCE`` from the net behind its port buffer, which also serves the clock gates' test
-  enables, and placement repair builds its tree.
+  enables, and placement repair builds its tree. The port buffer moves beside its pin
+  first: global placement put it by its few loads before stitching, 1.45 mm from the
+  pin in run R24, where sign-off read 0.727 ns of slew on the port's wire.
 
 The 108 ``clk_apb`` flops (``u_apb_regs``, the APB side of ``u_status_sync`` and
 ``u_rst_apb_sync``) lead chain 7. A lockup latch ``scan_lockup`` (sg13g2_dllrq_1, with
@@ -313,9 +315,10 @@ repair:
 - A buffer that falls on a macro or its halo moves to the nearest point clear of every
   halo. The detailed placer legalizes the buffers with the rest.
 - Buffers start as sg13g2_buf_2 and go up one size at a time, to sg13g2_buf_16 at most,
-  while any of their loads sees more than 0.30 ns of slew on placement estimates. That
-  is half of the 0.6 ns limit, because estimates read the coupled nets of the centre
-  column low.
+  while any of their loads sees more than 0.24 ns of slew on placement estimates. That
+  is the 0.6 ns limit over 2.5, because sign-off reads these nets up to 2.38 times their
+  estimate (run R24, the pixel tree's level 4: 0.648 ns against 0.272 ns, a buf_8
+  driving a net across the row-buffer stack, under the target of 0.30 ns then).
 - Every net of the tree, the root net included, is marked dont_touch in the database.
   Repair at placement, after the clock tree, at global route and in the ECO round leaves
   these nets unbuffered, although it can still resize their buffers.

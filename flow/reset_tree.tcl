@@ -3,9 +3,11 @@ set db [ord::get_db]
 set leaf_fanout 8
 set branch_fanout 4
 set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# Half the SDC's 0.6 ns, because the nets are sized on placement estimates and extraction
-# of the centre column has read higher than them.
-set slew_target 0.30
+# The nets are sized on placement estimates, and sign-off reads their slew higher: up to
+# 2.38 times on run R24, at the pixel tree's level 4 (0.648 ns against an estimate of
+# 0.272 ns, a buf_8 driving a net across the row-buffer stack). The target is the SDC's
+# 0.6 ns over 2.5.
+set slew_target 0.24
 
 proc is_buffer {inst} {
   return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]

@@ -333,6 +333,21 @@ set clk_apb [[$block findBTerm clk_apb] getNet]
 set db [ord::get_db]
 set core [$block getCoreArea]
 set report_lines {}
+
+# The scan enable's port buffer drives every SCE pin from here on, but global placement
+# put it by its few loads before stitching: in run R24 it stood 1.45 mm from the pin, and
+# the port's wire read 0.727 ns of slew at sign-off against 0.6 ns. It goes beside its
+# pin, as the scan_in buffers do, and repair buffers the long net behind it.
+set scan_enable_port [[$block findBTerm scan_en] getNet]
+if {$scan_enable ne $scan_enable_port} {
+  foreach iterm [$scan_enable_port getITerms] {
+    lassign [port_centre $block scan_en] pin_x pin_y
+    set buffer [$iterm getInst]
+    set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $pin_x $pin_y
+  }
+}
 set lengths {}
 
 proc new_inst {block cell name location} {

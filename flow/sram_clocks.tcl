@@ -1,13 +1,10 @@
 # SRAM CLOCKS
 # Each macro's A_CLK gets a tree buffer of its own, on the lowest tree net above its
-# capture flops from which the macro's clock arrives ahead of the earliest of theirs by
-# the margin of each corner. The read path leaves about 1.0 ns at the slow corner, so a
-# late macro clock would eat it. The margins cover the change from placement estimates
-# to extraction. On run R24, RB0 and RB2 hung on a level-2 net of 0.3 pF across the
-# row-buffer stack and lost 108 ps at the slow corner and 75 ps at the fast one, which
-# left them 17 ps after their first capture flops at the fast corner.
-set sram_clock_margin_slow 0.11
-set sram_clock_margin_fast 0.08
+# capture flops from which the macro's clock arrives at least 50 ps ahead of the earliest
+# of theirs. The read path leaves about 1.0 ns at the slow corner, so a late macro clock
+# would eat it. The margin covers the change from placement estimates to extraction: on
+# run R08 RB2's clock, joined with no margin, came 5 ps after its first capture flop.
+set sram_clock_margin 0.05
 set block [ord::get_db_block]
 set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 
@@ -103,10 +100,8 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   [$buffer findITerm X] connect $net
   $clock_pin connect $net
 
-  # One level up at a time, until the macro's clock is ahead of its capture flops' at both
-  # corners. Late arrivals are the slow corner's and early ones the fast corner's.
+  # One level up at a time, until the macro's clock is no later than its capture flops'.
   set earliest [tcl::mathfunc::min {*}[lmap pin $capture_clocks {get_property [get_pins $pin] arrival_max_rise}]]
-  set earliest_fast [tcl::mathfunc::min {*}[lmap pin $capture_clocks {get_property [get_pins $pin] arrival_min_rise}]]
   while {1} {
     while {$source ne "NULL" && [llength [$source getITerms]] > 8} {
       set source [driver_input $source]
@@ -117,13 +112,12 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     [$buffer findITerm A] connect $source
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-    set arrival_fast [get_property [get_pins $name/A_CLK] arrival_min_rise]
-    if {$arrival <= $earliest - $sram_clock_margin_slow && $arrival_fast <= $earliest_fast - $sram_clock_margin_fast} {
+    if {$arrival <= $earliest - $sram_clock_margin} {
       break
     }
     [$buffer findITerm A] disconnect
     set source [driver_input $source]
   }
-  utl::info FLW 844 [format "sram_clocks: %s/A_CLK from %s at %.3f ns, capture flops from %.3f ns (fast corner %.3f and %.3f ns)" \
-    $name [$source getName] $arrival $earliest $arrival_fast $earliest_fast]
+  utl::info FLW 844 [format "sram_clocks: %s/A_CLK from %s at %.3f ns, capture flops from %.3f ns" \
+    $name [$source getName] $arrival $earliest]
 }

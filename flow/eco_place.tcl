@@ -130,12 +130,17 @@ proc free_place {tx ty w reach} {
 proc antenna_gates {report} {
   set gates [dict create]
   set net ""
+  set pin ""
   set in [open $report]
   foreach line [split [read $in] \n] {
     if {[regexp {^Net:\s+(\S+)} $line -> name]} {
       set net [string map {\\ ""} $name]
-    } elseif {$net ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-      dict lappend gates $net [string map {\\ ""} $pin]
+      set pin ""
+    } elseif {$net ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin [string map {\\ ""} $name]
+    } elseif {$pin ne "" && [string match *VIOLATED* $line]
+              && (![dict exists $gates $net] || $pin ni [dict get $gates $net])} {
+      dict lappend gates $net $pin
     }
   }
   close $in

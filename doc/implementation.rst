@@ -744,25 +744,24 @@ second repair the same database ended at hold -0.158 ns (trial G4, record R21 to
 The rule on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run R20 fails the rule: 828 pairs of endpoint and stage fall below their bound (12 at
-placement, 115 after the tree, 701 at global route, ``runs/r20/stage_margins.txt``).
-825 of them are endpoints that the ECO round costs over 0.3 ns against the base flow's
-own final database, the group that the margins set apart. The worst is
-``u_status_sync/u_sync_clear_request/stage1`` ``D``, 4.203 ns at global route and
-1.554 ns extracted, 2.229 ns below its bound. The ECO round cost 759 endpoints over
-0.3 ns in R20, against 365 in R19, because it also repaired the hold that global route
-left. The other 3 pairs are lane feeds at global route, up to 0.074 ns below
-(``u_lane3/u_feed/stage[118]``, 3.477 to 2.983 ns). From placement to the tree R20 lost
-at most 0.245 ns (R19: 4.316 ns). Requirement 5 is a miss, listed in
-``signoff/pending``. The mend is to repair hold in shift before global route, so that
-the stages see the delay cells; the hold that the full global route leaves is now
-repaired within that stage. No run of the current flow has reached the check.
+Run R26 (commit 4304d57) fails the rule with 193 pairs of endpoint and stage below
+their bound: 11 at placement, 1 after the tree and 181 at global route
+(``runs/r26/stage_margins.txt``). Every one of them ends with 1.85 ns of extracted slack
+or more, so none is near-critical. They are output-unit flops (105), the status
+synchronizer's (29) and scan inputs of the lanes. The worst is
+``u_rst_apb_sync/stage1`` ``SCD``, 15.369 ns at global route and 13.992 ns extracted,
+0.956 ns below its bound. No endpoint under 1.85 ns of final slack falls below its
+bound, where run R20 had 3 lane feeds up to 0.074 ns below, and R24 had 164 pairs of
+the same kind. The losses of these endpoints were not traced to the ECO round's hold
+repair as R20's were (record R20). Requirement 5 stays a miss, listed in
+``signoff/pending``. The mend named for R20 still stands: repair hold in shift before
+global route, so that the stages see the delay cells.
 
 Not checked
 ~~~~~~~~~~~
 
-- The margins rest on one run, R19, of release 1.2's flow. R20 is the first run of the
-  mended flow from placement to sign-off.
+- The margins rest on one run, R19, of release 1.2's flow. R20, R24 and R26 are runs of
+  the mended flow from placement to sign-off.
 - The fast corner and the sign-off modes were not compared for R19.
 - The check and the flow read the nominal extraction. Sign-off's slow corner carries
   12% more capacitance.

@@ -297,3 +297,43 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - 0 (router)
      - -
      - r21_r23_clock_gates.rst
+   * - R24
+     - 803cab9 (clean build, no locked files beside the clone)
+     - sign-off and own checks; views not run; ``electrical`` fails (3 slew pins, ``scan_en`` port and pixel reset tree)
+     - +0.383 (sign-off)
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 (every deck)
+     - -
+     - r24_r27_signoff.rst
+   * - R25
+     - c8b5910 (clean build)
+     - ECO round, stopped
+     - +0.462 (global route)
+     - 0
+     - -0.050 (fast, global route)
+     - 0
+     - -
+     - -
+     - r24_r27_signoff.rst
+   * - R26
+     - 4304d57 (clean build)
+     - sign-off and own checks (``antenna`` fails on one clock net; RC correlation and stage margins fail); views stopped
+     - +0.419 (sign-off)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0 (every deck)
+     - 1,030,742
+     - r24_r27_signoff.rst
+   * - R27
+     - 48dbc34 (clean build)
+     - global route, stopped
+     - -0.800 (global route)
+     - -10.507
+     - -0.118 (fast, global route)
+     - 0
+     - -
+     - -
+     - r24_r27_signoff.rst

@@ -39,32 +39,26 @@ with its cause in `signoff/pending`.
 The flow after release 1.2 repairs setup to the stage margins of requirement 5 at
 placement, after the tree and at global route, with margins taken from the correlation
 data of run R19 (1.18, 1.41 and 0.42 ns; implementation note, section Stage margins).
-Its first layout, run R20 (`make signoff` of commit 0ce1486, record
-`runs/r20_margin_run.rst`), is not signed off: `slack` (hold -0.104 ns at the fast
-corner, 4 endpoints), `electrical` (20 slew pins in the lane 3 trunk tree, worst
-0.925 ns) and `clocks` (port skew 0.838 ns on `clk_pix`) fail, and the stage-margin
-rule fails with 828 pairs, 825 of them on endpoints that the ECO round's hold repair
-costs the slack. The three misses are traced in `runs/r21_r23_clock_gates.rst`: the
-root clock gates, fixed at the pin before global placement, drew the lanes' enable
-logic across the row-buffer stack, whose detoured tree nets gave the slew and the
-ungated tree's late port registers; and the full global route after the stage's hold
-repair changed the clock routes again. The flow now fixes the gates after global
-placement, takes the tree's non-default rule off the clock nets before global routing,
-and repairs hold again after the full route, followed by another full route (commits
-5fef062, 152ddfc, c6d8de4). Its runs R21 to R23 have not reached sign-off: R23 ends
-global route without overflow at setup +0.080 ns and hold -0.039 ns (fast corner),
-detailed routing without violation, and the base flow's final database at setup
--0.334 ns (the row buffer's `pair_select` fan-out into the lane feeds, not traced) and
-hold -0.082 ns (fast corner), before the ECO round, which had not ended.
-Requirement 5 is therefore a miss at this commit, listed in `signoff/pending` with the
-three sign-off items, and release 1.2 is the signed-off design, built from its own
-commit.
+No layout of it is signed off yet. Its first, run R20 (commit 0ce1486, record
+`runs/r20_margin_run.rst`), missed hold, clock-tree slew and `clk_pix` port skew; the
+causes are traced and mended in `runs/r21_r23_clock_gates.rst`. Run R26 (`make
+signoff` of commit 4304d57 in a clean clone with an empty build folder, record
+`runs/r24_r27_signoff.rst`) passes all three and every other sign-off item but one:
+`antenna` fails on one clock net, `clknet_4_9_0_clk_pix_ungated_out`, at ratio 212.5
+against 200 on Metal3. The ECO round placed that net's diodes beside the wrong pins,
+because it read every pin of a violating net as a gate to protect; commit 559c67d
+keeps the violating pins only, and no run of it has been made yet. The commits after
+4304d57 change the ECO round's diode placement, records and documents only (48dbc34
+and its revert 4ec72c8 cancel out). Release
+1.2 therefore stays the signed-off design, built from its own commit.
 
 One of the project's own checks stays open, and `make signoff` exits with status 2 on
 it: RC correlation (requirement 4), 41.5% of the 9,032 nets over 100 um within 10% of
 their extracted capacitance against the 90% asked, while all 200 worst paths are within
 5%. Per-layer values cannot follow the coupling of the dense nets, and five tables of
-three kinds were tried (record `runs/rc_correlation_attempts.rst`).
+three kinds were tried (record `runs/rc_correlation_attempts.rst`). On run R26 of the current
+flow the figures are 38.7% of 8,884 nets and 188 of 200 paths, so the path part fails
+too there; that change was not traced.
 
 Release 1.1 (commit d24a61c, build R16, record `runs/r16_release.rst`) had the same
 sign-off figures, with models that left the derates out (up to 0.382 ns optimistic on
@@ -92,7 +86,7 @@ R06) before the grid was moved out of the channels, and has not been tried since
 
 All figures are from R18, the build of release 1.2, unless the run column says
 otherwise. R18 repeated R16's sign-off figures, and its ECO round repeated trial T5's
-lines. The flow at later commits gives R20 to R23, described above.
+lines. The flow at later commits gives R20 to R27, described above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -112,7 +106,7 @@ lines. The flow at later commits gives R20 to R23, described above.
 | Idle power | at most 15% of load | 4.03% (4.728 mW idle against 117.342 mW, typical corner, extracted) | R18 |
 | Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R18 |
 | RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets (open); 200 of 200 paths (func) | R18 |
-| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 1.18, 1.41 and 0.42 ns from R19's correlation data, repaired to by the flow; 828 pairs below on R20, 825 of them on endpoints that the ECO round's hold repair costs over 0.3 ns, worst 2.229 ns below (`u_status_sync/u_sync_clear_request/stage1`). Release 1.2's margins (4.92, 2.45, 2.17 ns) passed on R18 but judged no near-critical endpoint | R19, R20 |
+| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 1.18, 1.41 and 0.42 ns from R19's correlation data, repaired to by the flow; 193 pairs below on R26, every one with 1.85 ns or more of extracted slack, worst 0.956 ns below (`u_rst_apb_sync/stage1` `SCD`). Release 1.2's margins (4.92, 2.45, 2.17 ns) passed on R18 but judged no near-critical endpoint | R19, R26 |
 | Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R18 |
 | Cell count | about 32,000 | 37,515 logic cells at STEP_COUNT 4 (the specification's planned size, corrected from the first synthesis) | R01 |
 | Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R18 |

@@ -182,4 +182,4 @@ covers it. Bench runs are named as in the verification plan.
        insertion stay nominal for the top's derates (implementation note, section
        Hand-off views).
      - ``make views-timing-check`` (both modes, three corners, no figure optimistic) and
-       ``make integration-timing`` on the integration top, release build R18.
+       ``make integration-timing`` on the integration top, release builds R18 and R30.

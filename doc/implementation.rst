@@ -9,6 +9,10 @@ and the make fragment ``flow/flow.mk``. Constraints are in ``constraints/``, one
 mode. This note gives the sizes and the reasons behind them. The specification
 (section Floorplan) gives the plan that they implement.
 
+The flow described here is that of release 1.3. Its build is run R30 (``make signoff`` of
+commit 8237cb4, record ``runs/r29_r30_release.rst``). A figure that names an earlier
+run is that run's, and is kept where it gave the reason for a setting.
+
 Outline
 -------
 
@@ -744,24 +748,29 @@ second repair the same database ended at hold -0.158 ns (trial G4, record R21 to
 The rule on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run R26 (commit 4304d57) fails the rule with 193 pairs of endpoint and stage below
-their bound: 11 at placement, 1 after the tree and 181 at global route
-(``runs/r26/stage_margins.txt``). Every one of them ends with 1.85 ns of extracted slack
-or more, so none is near-critical. They are output-unit flops (105), the status
-synchronizer's (29) and scan inputs of the lanes. The worst is
-``u_rst_apb_sync/stage1`` ``SCD``, 15.369 ns at global route and 13.992 ns extracted,
-0.956 ns below its bound. No endpoint under 1.85 ns of final slack falls below its
-bound, where run R20 had 3 lane feeds up to 0.074 ns below, and R24 had 164 pairs of
-the same kind. The losses of these endpoints were not traced to the ECO round's hold
-repair as R20's were (record R20). Requirement 5 stays a miss, listed in
-``signoff/pending``. The mend named for R20 still stands: repair hold in shift before
-global route, so that the stages see the delay cells.
+Run R30, the build of release 1.3 (commit 8237cb4), fails the rule with 196 pairs of
+endpoint and stage below their bound: 11 at placement, 1 after the tree and 184 at
+global route (``runs/r30/stage_margins.txt``). Every one of them ends with 1.85 ns of
+extracted slack or more, so none is near-critical. They are output-unit flops (105),
+the status synchronizer's (29) and scan inputs of the lanes. The worst is
+``u_rst_apb_sync/stage1`` ``SCD``, 15.369 ns at global route and 13.998 ns extracted,
+0.951 ns below its bound. No endpoint under 1.85 ns of final slack falls below its
+bound. Run R20 had 3 lane feeds up to 0.074 ns below. The losses of these endpoints
+were not traced to the ECO round's hold repair as R20's were (record R20).
+Requirement 5 stays a miss, listed in ``signoff/pending``. The mend named for R20 still
+stands: repair hold in shift before global route, so that the stages see the delay
+cells.
+
+The lower margins also cost requirement 4's path figure. Release 1.2 repaired setup
+after the tree to 2.45 ns. The ``pair_select`` paths of the row buffer now reach global
+route through weak cells on long, coupled nets, and lead its 200 worst paths. On them
+the estimate is 5% to 13% short of the extracted delay (``runs/r26_rc_trace.rst``).
 
 Not checked
 ~~~~~~~~~~~
 
-- The margins rest on one run, R19, of release 1.2's flow. R20, R24 and R26 are runs of
-  the mended flow from placement to sign-off.
+- The margins rest on one run, R19, of release 1.2's flow. R20, R24, R26, R29 and R30
+  are runs of the mended flow from placement to sign-off.
 - The fast corner and the sign-off modes were not compared for R19.
 - The check and the flow read the nominal extraction. Sign-off's slow corner carries
   12% more capacitance.
@@ -1496,7 +1505,11 @@ channel's exclusive region: in R13 and T1 the diodes for RB0's ``A_ADDR[5]`` sat
 RB0, 130 um from the pin, which the net's Metal3 never reached, and each antenna pass
 added one more without clearing the net. Each new diode is therefore moved into the
 nearest free gap within 30 um of the pin that ``check_antennas`` names, and its net is
-routed again (trial T2: 15 nets cleared in one pass). Decap cells then take every free row gap of
+routed again (trial T2: 15 nets cleared in one pass). Only pins whose section of the
+report reads VIOLATED count. Run R26 took every pin of a violating net. It put the
+29 diodes of the clock net ``clknet_4_9_0_clk_pix_ungated_out`` beside pins up to
+1.1 mm from the violating one, and failed sign-off's ``antenna`` item on that net. In
+R30 the rounds inserted 19 and 4 diodes, each beside its gate, and ``antenna`` passes. Decap cells then take every free row gap of
 four sites and more, are locked, and the router runs once more around them. Fill cells
 and metal fill come last.
 
@@ -1531,9 +1544,13 @@ Open items
   R14 and T3 to T5): no slew, capacitance or fanout miss and a worst register clock pin
   of 83.73 ps. The release build R16 (``make signoff`` of be395af from an empty folder)
   repeated T5's ECO lines and figures and ended ``SIGNOFF PASS``.
-- The pixel reset tree's nets are kept out of buffering, and its worst pin is the
+- The pixel reset tree's nets are kept out of buffering. Its worst pin was the
   slow-corner slew worst on T5 and R16 (``pix_rst_n_buffer_3_0/A``, 0.549 ns against
-  0.6 ns).
+  0.6 ns). Since the tree is sized to 0.24 ns on estimates, it read 0.441 ns at worst
+  on R26.
+- Two margins of the release build R30 are small: the worst slow-corner slew is
+  0.579 ns against 0.6 ns (``eco3_slew_buffer_1/A``), and the ``clk_pix`` port skew
+  0.472 ns against 0.5 ns.
 - The shift round's delay cells for hold endpoints that the repair leaves (commit
   2425033) have added cells only in a session outside the flow on T4's round-3
   database. In R16 the step ran inside the ECO stage and found nothing to do, since the

@@ -10,9 +10,10 @@ fast corners, netlist, SPEF and an SDC for each mode. Everything visible at the 
 registers is specified in the interface note (Interface of ric_top).
 
 Most tables below come from the release build R12, and keep its label. The release
-builds since (R13, R16 and R18) changed the ECO round and the metal fill, and R16 and
-R18 are signed off. Where a figure moved, the text gives the later run. The timing
-models, the integration top and the open items are from R18 (release 1.2).
+builds since (R13, R16, R18 and R30) changed the ECO round, the metal fill and the
+repair margins, and R16, R18 and R30 are signed off. Where a figure moved, the text
+gives the later run. The timing models, the integration top and the open items are
+from R30 (release 1.3).
 
 Footprint
 ---------
@@ -131,7 +132,7 @@ note, section Clock tree). Sign-off timing gives the arrival at the registers' c
 pins, counted from the clock port, with sg13g2_buf_4 driving the port, extracted
 parasitics and 5% OCV:
 
-.. list-table:: Clock arrival at the register clock pins, ``func`` and ``shift`` alike (R12)
+.. list-table:: Clock arrival at the register clock pins, ``func`` and ``shift`` alike (R30)
    :header-rows: 1
    :widths: 14 14 18 18 18 18
 
@@ -143,43 +144,45 @@ parasitics and 5% OCV:
      - latest on a port path (ns)
    * - ``clk_pix``
      - slow
-     - 1.715
-     - 1.989
-     - 2.424
-     - 2.362
+     - 1.796
+     - 2.099
+     - 2.571
+     - 2.571
    * - ``clk_pix``
      - typical
-     - 1.080
-     - 1.272
-     - 1.573
-     - 1.535
+     - 1.129
+     - 1.346
+     - 1.690
+     - 1.617
    * - ``clk_pix``
      - fast
-     - 0.723
-     - 0.865
-     - 1.108
-     - 1.068
+     - 0.756
+     - 0.916
+     - 1.188
+     - 1.089
    * - ``clk_apb``
      - slow
-     - 1.007
-     - 1.083
-     - 1.540
-     - 1.406
+     - 1.114
+     - 1.184
+     - 1.670
+     - 1.505
    * - ``clk_apb``
      - typical
-     - 0.625
-     - 0.666
-     - 0.975
-     - 0.851
+     - 0.689
+     - 0.730
+     - 1.058
+     - 0.907
    * - ``clk_apb``
      - fast
-     - 0.413
-     - 0.438
-     - 0.658
-     - 0.547
+     - 0.452
+     - 0.477
+     - 0.710
+     - 0.581
 
-The latest ``clk_apb`` arrivals are the two flops of the reset synchronizer, behind
-clock buffers that the ECO round added. The port paths that reach them (from
+The figures are the sign-off timing of release build R30 (``sink`` lines of its timing
+tables for the first three columns, its port-skew items for the last). In R30, as in
+R12, the latest ``clk_apb`` arrivals are the two flops of the reset synchronizer. In
+R12 they sat behind clock buffers that the ECO round added. The port paths that reach them (from
 ``rst_apb_n`` and ``scan_in[7]``) are bounded without clock latency.
 
 The port budgets below count from the mean arrival. The chip's tree should therefore
@@ -464,14 +467,16 @@ on the APB outputs. Two targets use it:
   with the block's model and flat (``ric_top.v`` with sign-off's SPEF), and compares the
   slack at every block pin as the views timing check does.
 
-Both ran on the views of release build R18 (``runs/r18_release.rst``).
+Both ran on the views of release build R30 (``runs/r29_r30_release.rst``). The worst
+pessimism of the models against flat timing is 0.115 ns in the views check and 0.230 ns
+in the integration top, both on the hold of ``pix_data[87]``, a listed long port net.
 
 Open items at hand-off
 ----------------------
 
-Sign-off passes (``SIGNOFF PASS``, release build R18). What stays open:
+Sign-off passes (``SIGNOFF PASS``, release build R30). What stays open:
 
-.. list-table:: Open items (R18)
+.. list-table:: Open items (R30)
    :header-rows: 1
    :widths: 22 50 28
 
@@ -480,14 +485,19 @@ Sign-off passes (``SIGNOFF PASS``, release build R18). What stays open:
      - figure
    * - own ``rc_correlation``
      - nets over 100 um whose estimated capacitance is within 10% of extracted,
-       against 90% (the 200 worst paths pass)
-     - 41.5% of 9,032
+       against 90%, and the 200 worst paths within 5% of their extracted delay
+     - 38.7% of 8,884; 188 of 200
+   * - own ``stage_margins``
+     - endpoints whose extracted slack falls below an earlier stage's slack less that
+       stage's margin (requirement 5), every one with 1.85 ns or more of slack
+     - 196 pairs
    * - own ``antenna_strict``
      - the kit's antenna deck made stricter as the sign-off notes give it marks two
-       gates at each of five pins, three of them inside SRAMs, each listed with its
-       cause in ``signoff/pending``. Two (245.6 and 224.0, tie-low nets into the SRAMs'
-       BIST address pins) are over the 220 that those notes let stand.
-     - 48 markers, ratio up to 245.6 against 200
+       gates at each of three pins: two delay cells (on ``block_data[94]`` and on the
+       port net ``pix_data[50]``) and lane 3's reconstruction SRAM. Each is listed with
+       its cause in ``signoff/pending``, and all are under the 220 that those notes let
+       stand.
+     - 32 markers, ratio up to 207.8 against 200
 
 Not checked
 -----------

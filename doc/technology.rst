@@ -297,24 +297,24 @@ their side list had three entries against four lengths, so on Metal1 and Metal5
 ``density_fill``, which pairs as many entries as the width list holds, read one entry
 past the end of the height list, and on Metal4 it left the 1 um length out. The
 platform check now fails on lists of unequal length (seen failing on a copy of the
-platform with Metal1's height list cut to three entries); the release 1.2 record gives
-the densities with the matched lists. The kit's
-density deck gave the figures below on the test block, with 0.6 um on every layer, and
-on the release build R09 of ``ric_top``, with the denser Metal2 and Metal3 fill and the
-decaps. R09 also had Activ at 37.48% (35 to 55%) and no DRC marker.
+platform with Metal1's height list cut to three entries). The kit's density deck gave
+the figures below on the test block, with 0.6 um on every layer, on the release build
+R09 of ``ric_top``, with the denser Metal2 and Metal3 fill and the decaps, and on the
+release build R30 (release 1.3), with the matched lists. R09 had Activ at 37.48% and
+R30 at 37.47% (35 to 55%), and neither had a DRC marker.
 
-==========  ================  =================  ==============  =============
-layer       test block,       test block,        ``ric_top``,    deck's range
-            kit's fill.json   platform fill      R09
-==========  ================  =================  ==============  =============
-Metal1      19.1%             40.5%              39.82%          35 to 60%
-Metal2      28.4%             39.7%              37.92%          35 to 60%
-Metal3      30.8%             40.9%              41.23%          35 to 60%
-Metal4      34.4%             45.9%              47.63%          35 to 60%
-Metal5      33.8%             49.7%              54.30%          35 to 60%
-TopMetal1   29.1%             29.1%              34.43%          25 to 70%
-TopMetal2   38.4%             38.4%              45.36%          25 to 70%
-==========  ================  =================  ==============  =============
+==========  ================  =================  ==============  ==============  =============
+layer       test block,       test block,        ``ric_top``,    ``ric_top``,    deck's range
+            kit's fill.json   platform fill      R09             R30
+==========  ================  =================  ==============  ==============  =============
+Metal1      19.1%             40.5%              39.82%          39.73%          35 to 60%
+Metal2      28.4%             39.7%              37.92%          39.63%          35 to 60%
+Metal3      30.8%             40.9%              41.23%          41.43%          35 to 60%
+Metal4      34.4%             45.9%              47.63%          47.97%          35 to 60%
+Metal5      33.8%             49.7%              54.30%          53.52%          35 to 60%
+TopMetal1   29.1%             29.1%              34.43%          34.43%          25 to 70%
+TopMetal2   38.4%             38.4%              45.36%          45.36%          25 to 70%
+==========  ================  =================  ==============  ==============  =============
 
 TopMetal2 carries fill only, because rule TM2.c asks for 25% over the whole layout.
 The die may replace it with its own TopMetal2. Fill near a signal adds coupling that
@@ -647,7 +647,11 @@ On R09 the table puts 38.6% of the 7,473 nets over 100 um within 10% of extracti
 193 of the 200 worst paths within 5%, against the specification's 90% and 200. The
 capacitance per um on one layer spans a factor of two to three with the coupling of
 each wire, and a search over per-layer tables found none above 43.4% of those nets on
-R09. The record of the RC correlation attempts on R09 gives the figures.
+R09. The record of the RC correlation attempts on R09 gives the figures. On the release
+build R30, which this table built, 38.7% of the 8,884 nets over 100 um are within 10%
+and 188 of the 200 worst paths within 5%. The twelve misses run along the row buffer's
+``pair_select`` tree, whose long nets carry 37% to 63% of their capacitance in coupling
+(record ``runs/r26_rc_trace.rst``, on R26, whose databases R30 repeats).
 
 Checks
 ------
@@ -684,8 +688,6 @@ Open points
   changed stock platform changes the hash, so the copy is written again, and
   ``make platform-check`` and the rule on the stock don't-use entries would catch a
   lost entry. No such change has been tried.
-- The table measured on R09 has not built a block yet. R09 itself was built with the
-  pattern table, so its 2,800 instances of sg13g2_o21ai_1 will not appear in the next
-  synthesis, and the correlation figures of record must come from the next release
-  build. No per-layer table meets the specification's net criterion on R09 (section
-  Per-layer RC).
+- The table measured on R09 has built every release since. No per-layer table meets
+  the specification's net criterion on R09, and on the release build R30 the table
+  misses the path criterion too (section Per-layer RC).

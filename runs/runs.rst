@@ -337,3 +337,53 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - -
      - -
      - r24_r27_signoff.rst
+   * - R28
+     - 559c67d (clean build)
+     - floorplan, stopped when the session ended
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r29_r30_release.rst
+   * - T7
+     - 8237cb4's flow, slew repair after the first full route, from R26's tree, 4 threads
+     - global route, stopped by one overflow on Metal5 (GRT-0116)
+     - -
+     - -
+     - -
+     - 1 (Metal5)
+     - -
+     - -
+     - r26_rc_trace.rst
+   * - T8
+     - 8237cb4's flow, slew repair and a third full route at the end of global route, from R26's tree, 4 threads
+     - global route, stopped by 8 overflows on Metal3 and Metal5 (GRT-0116)
+     - -
+     - -
+     - -
+     - 8
+     - -
+     - -
+     - r26_rc_trace.rst
+   * - R29
+     - 8237cb4 (R26's clone, from the ECO round)
+     - GDS, sign-off (SIGNOFF PASS), own checks (RC correlation and stage margins fail), views, integration top, strict antenna deck
+     - +0.380 (sign-off)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (every deck)
+     - 1,030,833
+     - r29_r30_release.rst
+   * - R30
+     - 8237cb4 (release 1.3, clean build)
+     - GDS, sign-off (SIGNOFF PASS), own checks (RC correlation and stage margins fail), views, integration top, strict antenna deck
+     - +0.380 (sign-off)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (every deck)
+     - 1,030,833
+     - r29_r30_release.rst

@@ -12,53 +12,54 @@ also carries the technology set-up that later blocks on this kit inherit.
 
 ![Layout](runs/ric_top_layout.png)
 
-The sign-off command signs the design off: **release 1.2** is commit 117aece, which
-brings R18's record (`runs/r18_release.rst`). Commit 0ce1486 and later change the flow
-(see below), so release 1.2 is built from its own commit. R18 is `make signoff` on 8 threads in a clean
-clone of commit 562c2d5, with an empty build folder and the locked files beside it,
-which ended `SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`, with R16's figures: `slack` (setup +0.526 ns, hold +0.044 ns at
-worst, both modes at all three corners), `electrical` (no pin over a slew, capacitance
-or fanout limit), `clocks` (worst register clock pin 83.73 ps), antenna, DRC with every
-deck and the density deck, LVS, IR drop, the netlist checks, bench, mutants and
-coverage. Its layout equals release 1.1's but for the metal fill of Metal1, Metal4 and
-Metal5, whose shape lists now match (technology note, section Taps and fill). The hand-off
-views, their timing checks and the integration top were then made again on R18's
-database at the release commit, as `runs/r18_release.rst` records.
+The sign-off command signs the design off: **release 1.3** is the commit that brings
+R30's record (`runs/r29_r30_release.rst`). R30 is `make signoff` on 8 threads in a clean
+clone of commit 8237cb4 with an empty build folder and the locked files beside it. Later
+commits change records, documents and `signoff/pending` only. R30 ended `SIGNOFF PASS
+ric_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`:
 
-The hand-off timing models now carry sign-off's derates in every setup and hold arc, as
-tables over the input transition, with pin loads fitted to the block's own port nets,
-for both modes at all three corners (implementation note, section Hand-off views). The
-views timing check compares each model with flat timing of the block under a top's
-uncertainty and derates and finds no optimistic figure. A small integration top
-(`integration/`) places the block from its LEF, reaches every pin and times the top with
-the models and flat, with other drivers and loads. The kit's strict antenna deck marks
-five pins on the final GDS (48 markers, ratios 200.5 to 245.6 against 200), each listed
-with its cause in `signoff/pending`.
+- `slack`: setup +0.380 ns, hold +0.051 ns at worst, both modes at all three corners.
+- `electrical`: no pin over a slew, capacitance or fanout limit.
+- `clocks`: worst register clock pin 89.14 ps, `clk_pix` port skew 0.472 ns.
+- `antenna`, DRC with every deck and the density deck, LVS, IR drop, the netlist checks,
+  bench, mutants and coverage.
 
-The flow after release 1.2 repairs setup to the stage margins of requirement 5 at
-placement, after the tree and at global route, with margins taken from the correlation
-data of run R19 (1.18, 1.41 and 0.42 ns; implementation note, section Stage margins).
-No layout of it is signed off yet. Its first, run R20 (commit 0ce1486, record
-`runs/r20_margin_run.rst`), missed hold, clock-tree slew and `clk_pix` port skew; the
-causes are traced and mended in `runs/r21_r23_clock_gates.rst`. Run R26 (`make
-signoff` of commit 4304d57 in a clean clone with an empty build folder, record
-`runs/r24_r27_signoff.rst`) passes all three and every other sign-off item but one:
-`antenna` fails on one clock net, `clknet_4_9_0_clk_pix_ungated_out`, at ratio 212.5
-against 200 on Metal3. The ECO round placed that net's diodes beside the wrong pins,
-because it read every pin of a violating net as a gate to protect; commit 559c67d
-keeps the violating pins only, and no run of it has been made yet. The commits after
-4304d57 change the ECO round's diode placement, records and documents only (48dbc34
-and its revert 4ec72c8 cancel out). Release
-1.2 therefore stays the signed-off design, built from its own commit.
+R29, the same commit built in an earlier run's clone from the ECO round on, gave the same
+figures. The hand-off views, their timing checks against flat timing, the integration
+top and the kit's strict antenna deck ran on R30's database. The deck marks three pins
+(32 markers, ratios 201.9 to 207.8 against 200), each listed with its cause in
+`signoff/pending`.
 
-One of the project's own checks stays open, and `make signoff` exits with status 2 on
-it: RC correlation (requirement 4), 41.5% of the 9,032 nets over 100 um within 10% of
-their extracted capacitance against the 90% asked, while all 200 worst paths are within
-5%. Per-layer values cannot follow the coupling of the dense nets, and five tables of
-three kinds were tried (record `runs/rc_correlation_attempts.rst`). On run R26 of the current
-flow the figures are 38.7% of 8,884 nets and 188 of 200 paths, so the path part fails
-too there; that change was not traced.
+The flow of release 1.3 repairs setup to the stage margins of requirement 5 at placement,
+after the tree and at global route. The margins are 1.18, 1.41 and 0.42 ns, from the
+correlation data of run R19 (implementation note, section Stage margins). Its first
+layout, R20 (commit 0ce1486, record `runs/r20_margin_run.rst`), missed hold, clock-tree
+slew and `clk_pix` port skew. The causes were traced and mended in
+`runs/r21_r23_clock_gates.rst` and `runs/r24_r27_signoff.rst`. The clock net whose
+antenna R26 missed was mended at commit 559c67d: the ECO round now puts diodes beside
+the violating pins only. No ECO script or metal patch stands outside the flow. Every
+step that R30 needed runs in `make signoff`.
+
+Two of the project's own checks fail on R30, and `make signoff` exits with status 2 on
+them and on the strict deck's then unlisted pins. Both are listed in `signoff/pending`:
+
+- **RC correlation (requirement 4).** 38.7% of the 8,884 nets over 100 um are within 10%
+  of their extracted capacitance, against the 90% asked. 188 of the 200 worst paths are
+  within 5%, against 200. Release 1.2 read 41.5% and 200 of 200. The 12 paths over 5%
+  all run from the row buffer's `pair_select` register to the lane feeds, through
+  long nets with 37% to 63% of their capacitance in coupling, which the estimate reads
+  8% to 28% low. The lower repair margins no longer strengthen those paths before
+  routing, so they now lead the worst 200. Sizing their drivers left the ratio
+  unchanged, and slew repair on the full global route overflowed the channel between RB2
+  and RB0 (trials T7 and T8). The trace is in `runs/r26_rc_trace.rst`; earlier layer
+  tables are in `runs/rc_correlation_attempts.rst`.
+- **Stage margins (requirement 5).** 196 pairs of endpoint and stage fall below their
+  bound, every one with 1.85 ns or more of extracted slack.
+
+Release 1.2 (commit 117aece, build R18, record `runs/r18_release.rst`) has the flow
+before the stage margins. It passed RC correlation's path part (200 of 200) and the
+stage margins of that time (4.92, 2.45 and 2.17 ns), which judged no near-critical
+endpoint.
 
 Release 1.1 (commit d24a61c, build R16, record `runs/r16_release.rst`) had the same
 sign-off figures, with models that left the derates out (up to 0.382 ns optimistic on
@@ -84,39 +85,39 @@ R06) before the grid was moved out of the channels, and has not been tried since
 
 ## Targets and measured results
 
-All figures are from R18, the build of release 1.2, unless the run column says
-otherwise. R18 repeated R16's sign-off figures, and its ECO round repeated trial T5's
-lines. The flow at later commits gives R20 to R27, described above.
+All figures are from R30, the build of release 1.3, unless the run column says
+otherwise. R29 gave the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.526 ns (the output unit's clock-gate enable), no endpoint below zero; the SRAM read paths at +0.640 ns or more (R08: -0.136 ns) | R18 |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.044 ns at the fast corner, +0.155 ns at the slow corner, both modes | R18 |
-| Scan shift at 25 MHz | no negative slack | setup +5.539 ns, hold +0.044 ns, recovery +34.2 ns on the reset bypass under the 37.7 ns bound | R18 |
-| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R18 |
-| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.549 ns at the slow corner (pixel reset tree), worst capacitance 56.24 fF (RB0's `A_DOUT[25]`, limit 64 fF) | R18 |
-| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 83.73 ps; every SRAM clock ahead of its capture flops (31 ps at the closest, fast corner) | R18 |
-| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.85% after the ECO round | R18 |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R18 |
-| Static IR drop | 2.5% per rail | 0.99% on VDD and 0.44% on VSS at the workload's 98.5 mW, fed at the TopMetal1 pins (`ir` passes) | R18 |
-| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal1 39.75%, Metal2 39.60%, Metal3 41.15%, Activ 37.48%); LVS matches every pin, SRAMs as black boxes | R18 |
-| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | 48 markers at 10 gates of 5 pins, ratios 200.5 to 245.6, each pin listed in `signoff/pending` (two over 220) | R18 |
-| Hand-off models against flat timing | no optimistic figure; at most 50 ps pessimistic unless listed | none optimistic in either mode at any corner; worst pessimism 0.159 ns (`pix_data[72]` hold, a listed long port net) | R18 |
-| Integration top | block placed from its LEF, pins reached, model no better than flat | 272 pins routed without overflow or violation; none optimistic with sg13g2_buf_2 and buf_8 drivers and 5 to 25 fF loads; worst pessimism 0.320 ns (`pix_data[72]` hold, listed) | R18 |
-| Idle power | at most 15% of load | 4.03% (4.728 mW idle against 117.342 mW, typical corner, extracted) | R18 |
-| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R18 |
-| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | 41.5% of 9,032 nets (open); 200 of 200 paths (func) | R18 |
-| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 1.18, 1.41 and 0.42 ns from R19's correlation data, repaired to by the flow; 193 pairs below on R26, every one with 1.85 ns or more of extracted slack, worst 0.956 ns below (`u_rst_apb_sync/stage1` `SCD`). Release 1.2's margins (4.92, 2.45, 2.17 ns) passed on R18 but judged no near-critical endpoint | R19, R26 |
-| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R18 |
+| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.380 ns (`u_row_buffer/pair_select` into `u_lane1/u_feed/stage[115]`), no endpoint below zero; the SRAM read paths at +0.786 ns or more | R30 |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.051 ns at the fast corner (`shift`; +0.053 ns in `func`), +0.184 ns at the slow corner | R30 |
+| Scan shift at 25 MHz | no negative slack | setup +5.988 ns, hold +0.051 ns, recovery +34.62 ns on the reset bypass under the 37.7 ns bound | R30 |
+| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R30 |
+| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.579 ns at the slow corner (`eco3_slew_buffer_1/A`), worst capacitance 55.08 fF (RB0's `A_DOUT[20]`, limit 64 fF) | R30 |
+| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 89.14 ps; `clk_pix` port skew 0.472 ns (limit 0.5 ns); every SRAM clock ahead of its capture flops (37 ps at the closest, RB2 at the fast corner) | R30 |
+| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.84% after the ECO round | R30 |
+| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R30 |
+| Static IR drop | 2.5% per rail | 1.28% on VDD and 0.67% on VSS at the workload's 98.3 mW, fed at the TopMetal1 pins (`ir` passes) | R30 |
+| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal1 39.73%, Metal2 39.63%, Metal3 41.43%, Activ 37.47%); LVS matches every pin, SRAMs as black boxes | R30 |
+| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | 32 markers at 6 gates of 3 pins, ratios 201.9 to 207.8, each pin listed in `signoff/pending` (none over 220) | R30 |
+| Hand-off models against flat timing | no optimistic figure; at most 50 ps pessimistic unless listed | none optimistic in either mode at any corner; worst pessimism 0.115 ns (`pix_data[87]` hold, a listed long port net) | R30 |
+| Integration top | block placed from its LEF, pins reached, model no better than flat | 272 pins routed without overflow or violation; none optimistic with sg13g2_buf_2 and buf_8 drivers and 5 to 25 fF loads; worst pessimism 0.230 ns (`pix_data[87]` hold, listed) | R30 |
+| Idle power | at most 15% of load | 4.00% (4.677 mW idle against 117.059 mW, typical corner, extracted) | R30 |
+| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R30 |
+| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | **miss**: 38.7% of 8,884 nets; 188 of 200 paths (func), the 12 misses on the `pair_select` tree (record `runs/r26_rc_trace.rst`) | R30 |
+| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 1.18, 1.41 and 0.42 ns from R19's correlation data, repaired to by the flow; 196 pairs below, every one with 1.85 ns or more of extracted slack, worst 0.951 ns below (`u_rst_apb_sync/stage1` `SCD`) | R19, R30 |
+| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R30 |
 | Cell count | about 32,000 | 37,515 logic cells at STEP_COUNT 4 (the specification's planned size, corrected from the first synthesis) | R01 |
-| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R18 |
-| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R18 |
+| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R30 |
+| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R30 |
 
-Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R18's report
-excerpts in `runs/r18/` (worst slack per mode, corner and check; every timing,
+Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R30's report
+excerpts in `runs/r30/`: worst slack per mode, corner and check; every timing,
 electrical, clock and antenna item; DRC and density; the global route's congestion; the
-check lines of sign-off and the own checks; the views' and the integration top's timing
-against flat timing, and the same check on models written the old way).
+check lines of sign-off and the own checks; the ECO rounds; the stage margins; the
+views' and the integration top's timing against flat timing; and the strict antenna
+deck.
 
 ## Test command
 
@@ -136,8 +137,9 @@ with `--record`, the project's own checks (`make own-checks`), the hand-off view
 (`make views`: GDS, LEF, Liberty per mode and corner, netlist, SPEF and an SDC per mode
 in `build/views`, read back and timed against flat timing), the integration top (`make
 integration-floorplan integration-timing`) and the kit's strict antenna deck (`make
-antenna-strict`). It took 112 minutes on 8 threads for R17 (synthesis to sign-off 68
-minutes, sign-off 38), and four hours for R16 on another machine. It runs outside CI.
+antenna-strict`). It took 2 h 39 min on 8 threads for R30: synthesis to GDS 42 minutes, the ECO
+round 38, sign-off 37, and the own checks, views, integration top and strict antenna
+deck 42. R16 took four hours on another machine. It runs outside CI.
 
 ## Tools
 

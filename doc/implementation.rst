@@ -316,15 +316,6 @@ repair:
   upper nets short. A top buffer at the centroid of the last level drives it, and a
   trunk buffer beside the bypass gate feeds the top buffer. Every flop is therefore the
   same number of buffers from its gate.
-- A level above the leaves whose farthest load lies more than 600 um from its buffer
-  gets repeaters: the same number in front of every load of every net at that level,
-  evenly spaced on the line from the buffer to the load, so that none of its wires spans
-  more than 600 um and every flop stays the same number of buffers from its gate. The
-  leaves are left alone, since a repeater in front of each flop would double the tree.
-  A long wire's slew
-  comes from the wire, which a larger driver does not mend: run R31's pixel trunk,
-  1,475 um from one sg13g2_buf_16 to the next, read 0.707 ns at the slow corner against
-  the 0.6 ns limit.
 - A buffer that falls on a macro or its halo moves to the nearest point clear of every
   halo. The detailed placer legalizes the buffers with the rest.
 - Buffers start as sg13g2_buf_2 and go up one size at a time, to sg13g2_buf_16 at most,

@@ -240,81 +240,6 @@ dict for {root_name driver} $roots {
   utl::info FLW 853 "reset_tree: $root_name drives $sink_count sinks through $level levels of buffers, replacing $removed"
 }
 
-# REPEATERS
-# A level above the leaves whose farthest load lies more than repeat_span from its buffer
-# gets the same number of repeaters in front of every load of every net at that level,
-# evenly spaced on the line from the buffer to the load, so that each of its wires spans
-# at most repeat_span and every sink stays the same number of buffers from its root.
-# Leaves are left alone: their loads are the flops, and a repeater in front of each would
-# double the tree (434 repeaters for the pixel tree's level 1). A long wire's slew comes
-# from the wire itself, which a larger driver does not mend (implementation note, section
-# Reset distribution).
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set repeat_span [expr {600 * $dbu}]
-set repeater_count 0
-dict for {root_name buffers} $tree_levels {
-  set by_level [dict create]
-  foreach buffer $buffers {
-    regexp {_buffer_([0-9]+)_} [$buffer getName] -> level
-    dict lappend by_level $level $buffer
-  }
-  dict for {level level_buffers} $by_level {
-    if {$level == 1} {
-      continue
-    }
-    set span 0
-    foreach buffer $level_buffers {
-      set from [inst_centre $buffer]
-      foreach load [net_loads [[$buffer findITerm X] getNet]] {
-        set span [expr {max($span, [distance $from [inst_centre [$load getInst]]])}]
-      }
-    }
-    set count [expr {max(0, (int($span) + $repeat_span - 1) / $repeat_span - 1)}]
-    if {$count == 0} {
-      continue
-    }
-    set index 0
-    foreach buffer $level_buffers {
-      lassign [inst_centre $buffer] x0 y0
-      set net [[$buffer findITerm X] getNet]
-      foreach load [net_loads $net] {
-        lassign [inst_centre [$load getInst]] x1 y1
-        $load disconnect
-        set feed $net
-        for {set step 1} {$step <= $count} {incr step} {
-          set x [expr {round($x0 + ($x1 - $x0) * double($step) / ($count + 1))}]
-          set y [expr {round($y0 + ($y1 - $y0) * double($step) / ($count + 1))}]
-          set repeater [new_buffer $block $small_buffer ${root_name}_buffer_${level}r_$index \
-            [clear_of_macros $macro_boxes $core $x $y]]
-          [$repeater findITerm A] connect $feed
-          set feed [odb::dbNet_create $block ${root_name}_${level}r_$index]
-          [$repeater findITerm X] connect $feed
-          dict lappend tree_nets $root_name $feed
-          dict lappend tree_levels $root_name $repeater
-          incr index
-        }
-        $load connect $feed
-      }
-    }
-    incr repeater_count $index
-    utl::info FLW 856 "reset_tree: $root_name level $level spans [format %.0f [expr {double($span) / $dbu}]] um, $count repeaters in front of each of its loads ($index in all)"
-  }
-}
-
 # SIZING
 # Each buffer whose loads see more than the target slew goes up one size, and the
 # parasitics are estimated again, until none changes. A larger buffer loads the level
@@ -363,18 +288,10 @@ puts $report [format "%-10s %5s %7s %7s %7s %8s  %s" net level buffers fanout ol
 dict for {root_name buffers} $tree_levels {
   set by_level [dict create]
   foreach buffer $buffers {
-    regexp {_buffer_([0-9]+r?)_} [$buffer getName] -> level
+    regexp {_buffer_([0-9]+)} [$buffer getName] -> level
     dict lappend by_level $level $buffer
   }
-  # From the trunk down, each level's repeaters (level "4r") after its buffers.
-  set levels {}
-  foreach level [lsort -integer -decreasing [lsearch -all -inline -regexp [dict keys $by_level] {^[0-9]+$}]] {
-    lappend levels $level
-    if {[dict exists $by_level ${level}r]} {
-      lappend levels ${level}r
-    }
-  }
-  foreach level $levels {
+  foreach level [lsort -integer -decreasing [dict keys $by_level]] {
     set fanouts {}
     set slew 0.0
     set cells [dict create]
@@ -385,7 +302,7 @@ dict for {root_name buffers} $tree_levels {
       dict incr cells [[$buffer getMaster] getName]
     }
     set fanouts [lsort -integer $fanouts]
-    puts $report [format "%-10s %5s %7d %7s %7d %8.3f  %s" $root_name $level [llength [dict get $by_level $level]] \
+    puts $report [format "%-10s %5d %7d %7s %7d %8.3f  %s" $root_name $level [llength [dict get $by_level $level]] \
       "[lindex $fanouts 0]-[lindex $fanouts end]" [dict get $old_buffers $root_name] $slew $cells]
     if {$slew > $slew_target} {
       utl::warn FLW 854 "reset_tree: $root_name level $level reaches $slew ns of slew with the largest buffer"

@@ -1498,6 +1498,17 @@ hold by up to 0.62 ns on the synchronizer inputs there. The shift constraints ca
 unloaded from the session: read over them, the flow's SDC kept shift's 10 ns scan output
 delay, and the first trial on R09's database then read -4.8 ns at ``scan_out``.
 
+After its hold repair, the last round also mends the reset trunks. A reset net with a
+single load whose load reads over 90% of the slew limit gets a ``sg13g2_buf_8`` in a
+free gap within 40 um of the point halfway along it (FLW-0856), and the buffer's net
+keeps the trunk's ``dont_touch``. A buffer on a trunk delays the whole tree below it
+alike, so the tree keeps its balance. A stronger driver does not mend such a net,
+because its wire sets the slew: on run R31 the pixel trunk ``pix_rst_n_5_0`` ran from
+one sg13g2_buf_16 beside the bypass gate at the west edge to the next at the sinks'
+centroid, 1,475 um apart and routed over 2,555 um (run R34, which rebuilt R31's base
+flow), and its load read 0.707 ns at the slow corner. The earlier rounds leave every
+reset net unbuffered, since a buffer there changes their later repairs and routes.
+
 Cells that the edits leave alone are locked while the new and resized ones are
 legalized. A resized cell that the legalizer moved over 60 um goes back to its old size
 and place, and keeps that size for the rest of the ECO (``dont_touch``, cleared before

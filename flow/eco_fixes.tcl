@@ -45,6 +45,10 @@ proc buffer_loads {block net loads master name tx ty reach} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
+  # A kept reset net (below) is dont_touch, which refuses new connections; the new net
+  # keeps the flag too.
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm $loads {
     # A cell that keeps its size (flow/eco.tcl) is dont_touch, which refuses the move.
     set load [$iterm getInst]
@@ -56,7 +60,41 @@ proc buffer_loads {block net loads master name tx ty reach} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
+  $net setDoNotTouch $net_kept
+  $output setDoNotTouch $net_kept
   return $buffer
+}
+
+# RESET DISTRIBUTION
+# Generic repair split the reset trees with sg13g2_buf_1 cells (run R08: one drove 250 fF
+# in 1.33 ns). Every net from the two reset gates down to the RESET_B pins is kept out of
+# buffering; their drivers are sized with the other design-rule fixes below.
+proc reset_tree {block} {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set reset_pin [$inst findITerm RESET_B]
+    if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$reset_pin getNet]
+    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[$driver getInst] getMaster]
+      if {![string match sg13g2_buf_* [$master getName]]} {
+        # The tie cells of flops without a reset are no tree.
+        if {![string match sg13g2_tie* [$master getName]]} {
+          dict set nets [$net getName] $driver
+        }
+        break
+      }
+      dict set nets [$net getName] $driver
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return $nets
 }
 
 if {$shift_round} {
@@ -112,40 +150,43 @@ if {$shift_round} {
   }
   utl::info FLW 855 "eco: $delay_cells delay cells for the hold left by the repair"
   report_worst_slack -min -digits 3
+
+  # RESET TRUNKS
+  # A reset net with a single load whose load still reads over 90% of the slew limit
+  # gets a buffer halfway, in a free gap within 40 um of the midpoint, in this last round
+  # only. A buffer on such a trunk delays the whole tree below it alike, so the tree keeps
+  # its balance. The wire of a long trunk sets its slew, which a stronger driver does not
+  # mend (implementation note, section ECO round). The other rounds keep every reset net
+  # out of buffering; a buffer placed there changes their later repairs and routes.
+  set trunk_buffers 0
+  foreach name [dict keys [reset_tree $block]] {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    set slew [worst_load_slew $net]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || $slew <= 0.9 * 0.6} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] ok dx dy
+    lassign [[lindex $loads 0] getAvgXY] ok lx ly
+    set buffer_name eco_reset_trunk_buffer_$trunk_buffers
+    if {[buffer_loads $block $net $loads sg13g2_buf_8 $buffer_name [expr {($dx + $lx) / 2}] \
+         [expr {($dy + $ly) / 2}] [$block micronsToDbu 40.0]] eq ""} {
+      utl::warn FLW 857 "eco: no free gap within 40 um of the middle of reset trunk $name"
+      continue
+    }
+    utl::info FLW 856 [format "eco: reset trunk %s, %.3f ns at its load, buffered halfway by %s" \
+      $name $slew $buffer_name]
+    incr trunk_buffers
+  }
+  utl::info FLW 858 "eco: $trunk_buffers reset trunks buffered"
   return
 }
 
-# RESET DISTRIBUTION
-# Generic repair split the reset trees with sg13g2_buf_1 cells (run R08: one drove 250 fF
-# in 1.33 ns). Every net from the two reset gates down to the RESET_B pins is kept out of
-# buffering; their drivers are sized with the other design-rule fixes below.
-proc reset_tree {block} {
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set reset_pin [$inst findITerm RESET_B]
-    if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
-      continue
-    }
-    set net [$reset_pin getNet]
-    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set master [[$driver getInst] getMaster]
-      if {![string match sg13g2_buf_* [$master getName]]} {
-        # The tie cells of flops without a reset are no tree.
-        if {![string match sg13g2_tie* [$master getName]]} {
-          dict set nets [$net getName] $driver
-        }
-        break
-      }
-      dict set nets [$net getName] $driver
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-  }
-  return $nets
-}
 set reset_nets [dict keys [reset_tree $block]]
 foreach name $reset_nets {
   set_dont_touch [get_nets $name]

@@ -252,9 +252,10 @@ Before any timing the check fails when:
 While timing, it fails when ``read_spef`` names a net or pin that the final database
 lacks (STA-1648 to STA-1650), or when a session gives no endpoint slack.
 
-On run R30, the build of release 1.3, which repairs to these margins, the check fails
-with 196 pairs, every one of them at 1.85 ns or more of extracted slack (implementation
-note, section Stage margins).
+On run R35, the build of release 1.4, which repairs to these margins, the check fails
+with 159 pairs; fourteen lane feed registers among them end with 0.878 to 1.836 ns of
+extracted slack (implementation note, section Stage margins). On R30, the build of
+release 1.3, it failed with 196 pairs, every one of them at 1.85 ns or more.
 
 Limits: the margins rest on one run, and only the slow corner is judged.
 

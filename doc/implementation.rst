@@ -9,9 +9,11 @@ and the make fragment ``flow/flow.mk``. Constraints are in ``constraints/``, one
 mode. This note gives the sizes and the reasons behind them. The specification
 (section Floorplan) gives the plan that they implement.
 
-The flow described here is that of release 1.3. Its build is run R30 (``make signoff`` of
-commit 8237cb4, record ``runs/r29_r30_release.rst``). A figure that names an earlier
-run is that run's, and is kept where it gave the reason for a setting.
+The flow described here is that of release 1.4. Its build is run R35 (``make signoff`` of
+commit ffcb01c, record ``runs/r33_r35_reset_trunk.rst``). Up to the ECO round's last
+round it repeats R31, the first build of the flow with repair on a trial global route
+after the tree (commit 11dbe97, record ``runs/r31_r32_flow_runs.rst``). A figure that
+names an earlier run is that run's, and is kept where it gave the reason for a setting.
 
 Outline
 -------
@@ -756,7 +758,16 @@ second repair the same database ended at hold -0.158 ns (trial G4, record R21 to
 The rule on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run R30, the build of release 1.3 (commit 8237cb4), fails the rule with 196 pairs of
+Run R35, the build of release 1.4 (commit ffcb01c), fails the rule with 159 pairs of
+endpoint and stage below their bound: 11 at placement, 1 after the tree and 147 at
+global route, the worst again ``u_rst_apb_sync/stage1`` ``SCD``, 0.873 ns below
+(``runs/r35/stage_margins.txt``). Fourteen of them end under 1.85 ns of extracted slack,
+all lane feed registers, with 0.878 to 1.836 ns, up to 0.201 ns below their
+global-route bound. The worst, ``u_lane1/u_feed/stage[115]``, ends the row buffer's
+``pair_select`` path: the trial global route after the tree strengthens such paths,
+and their loss to the extraction now shows against the global-route margin.
+
+Run R30, the build of release 1.3 (commit 8237cb4), failed the rule with 196 pairs of
 endpoint and stage below their bound: 11 at placement, 1 after the tree and 184 at
 global route (``runs/r30/stage_margins.txt``). Every one of them ends with 1.85 ns of
 extracted slack or more, so none is near-critical. They are output-unit flops (105),
@@ -1567,9 +1578,9 @@ Open items
   slow-corner slew worst on T5 and R16 (``pix_rst_n_buffer_3_0/A``, 0.549 ns against
   0.6 ns). Since the tree is sized to 0.24 ns on estimates, it read 0.441 ns at worst
   on R26.
-- Two margins of the release build R30 are small: the worst slow-corner slew is
-  0.579 ns against 0.6 ns (``eco3_slew_buffer_1/A``), and the ``clk_pix`` port skew
-  0.472 ns against 0.5 ns.
+- Two margins of the release build R35 are small: the worst slow-corner slew is
+  0.586 ns against 0.6 ns (``eco1_clock_buffer_3/A``), and the ``clk_pix`` port skew
+  0.440 ns against 0.5 ns.
 - The shift round's delay cells for hold endpoints that the repair leaves (commit
   2425033) have added cells only in a session outside the flow on T4's round-3
   database. In R16 the step ran inside the ECO stage and found nothing to do, since the

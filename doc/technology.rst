@@ -655,7 +655,8 @@ and 188 of the 200 worst paths within 5%. The twelve misses run along the row bu
 commit 11dbe97 repairs those paths on a trial global route after the tree, and on its
 first build R31 all 200 paths are within 5%. Its nets stay at 39.5% of 8,889, with the
 row buffer's long nets at 25.1% (records ``runs/t9_t17_rc_trials.rst`` and
-``runs/r31_r32_flow_runs.rst``).
+``runs/r31_r32_flow_runs.rst``). The release build R35 of that flow reads the same
+(``runs/r33_r35_reset_trunk.rst``).
 
 Checks
 ------

@@ -497,3 +497,33 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - -
      - -
      - r31_r32_flow_runs.rst
+   * - R33
+     - cc76fa2 (clean build)
+     - global route stopped: the antenna repair's reroute stalled for over an hour
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r33_r35_reset_trunk.rst
+   * - R34
+     - 2607007 base flow (fresh clone), ECO round of ffcb01c
+     - GDS, sign-off (SIGNOFF PASS), own checks, views, integration top, strict antenna deck
+     - +0.516 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0 (every deck)
+     - 1,036,465
+     - r33_r35_reset_trunk.rst
+   * - R35
+     - ffcb01c (clean build, release 1.4)
+     - GDS, sign-off (SIGNOFF PASS), own checks (RC correlation and stage margins fail); views, integration top and strict antenna deck unfinished when recorded
+     - +0.516 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0 (every deck)
+     - 1,036,465
+     - r33_r35_reset_trunk.rst

@@ -12,67 +12,74 @@ also carries the technology set-up that later blocks on this kit inherit.
 
 ![Layout](runs/ric_top_layout.png)
 
-The sign-off command signs the design off: **release 1.3** is the commit that brings
-R30's record (`runs/r29_r30_release.rst`). R30 is `make signoff` on 8 threads in a clean
-clone of commit 8237cb4 with an empty build folder and the locked files beside it.
-Release 1.3 is built from that commit, since the flow has changed after it (below). R30 ended `SIGNOFF PASS
-ric_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`:
+The sign-off command signs the design off: **release 1.4** is the commit that brings
+R35's record (`runs/r33_r35_reset_trunk.rst`). R35 is `make signoff` on 8 threads in a
+clean clone of commit ffcb01c with an empty build folder and the locked files beside it.
+Release 1.4 is built from that commit; the commits after it change records and documents
+only. R35 ended `SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`:
 
-- `slack`: setup +0.380 ns, hold +0.051 ns at worst, both modes at all three corners.
-- `electrical`: no pin over a slew, capacitance or fanout limit.
-- `clocks`: worst register clock pin 89.14 ps, `clk_pix` port skew 0.472 ns.
+- `slack`: setup +0.516 ns, hold +0.050 ns at worst, both modes at all three corners.
+- `electrical`: no pin over a slew, capacitance or fanout limit; worst slew 0.586 ns at
+  the slow corner.
+- `clocks`: worst register clock pin 86.54 ps, `clk_pix` port skew 0.440 ns.
 - `antenna`, DRC with every deck and the density deck, LVS, IR drop, the netlist checks,
   bench, mutants and coverage.
 
-R29, the same commit built in an earlier run's clone from the ECO round on, gave the same
-figures. The hand-off views, their timing checks against flat timing, the integration
-top and the kit's strict antenna deck ran on R30's database. The deck marks three pins
-(32 markers, ratios 201.9 to 207.8 against 200), each listed with its cause in
-`signoff/pending`.
+R34, a trial of the same ECO round on a rebuilt copy of R31's base flow, also ended
+`SIGNOFF PASS`; its slack figures are within 0.5 ps of R35's. The flow of release 1.4
+repairs slew, setup and hold on a trial global route after the tree (commit 11dbe97,
+trials T9 to T17, `runs/t9_t17_rc_trials.rst`). The ECO round's last round buffers a
+reset trunk with a single load halfway when that load reads over 90% of the slew limit
+(commit ffcb01c; implementation note, section ECO round). On R35 it buffered the pixel
+reset trunk `pix_rst_n_5_0`, whose load read 0.707 ns, and the two halves read 0.094
+and 0.169 ns at their loads (own timing session on sign-off's slow-corner SPEF,
+`runs/r35/reset_trunk.txt`).
 
-The flow of release 1.3 repairs setup to the stage margins of requirement 5 at placement,
-after the tree and at global route. The margins are 1.18, 1.41 and 0.42 ns, from the
-correlation data of run R19 (implementation note, section Stage margins). Its first
-layout, R20 (commit 0ce1486, record `runs/r20_margin_run.rst`), missed hold, clock-tree
-slew and `clk_pix` port skew. The causes were traced and mended in
+The flow repairs setup to the stage margins of requirement 5 at placement, after the
+tree and at global route. The margins are 1.18, 1.41 and 0.42 ns, from the correlation
+data of run R19 (implementation note, section Stage margins). Their first layout, R20
+(commit 0ce1486, record `runs/r20_margin_run.rst`), missed hold, clock-tree slew and
+`clk_pix` port skew. The causes were traced and mended in
 `runs/r21_r23_clock_gates.rst` and `runs/r24_r27_signoff.rst`. The clock net whose
 antenna R26 missed was mended at commit 559c67d: the ECO round now puts diodes beside
 the violating pins only. No ECO script or metal patch stands outside the flow. Every
-step that R30 needed runs in `make signoff`.
+step that R35 needed runs in `make signoff`.
 
-**The flow at HEAD is not signed off.** Commit 11dbe97 takes the clock nets' non-default
-rule off after the tree and repairs slew, then setup to the tree's margin and hold, on a
-trial global route, so that the row buffer's `pair_select` tree is no longer left weak
-before routing (trials T9 to T17, `runs/t9_t17_rc_trials.rst`). Its first clean build,
-R31 (`make signoff` of 11dbe97 on 8 threads, fresh clone, empty build folder; record
-`runs/r31_r32_flow_runs.rst`), ended `SIGNOFF FAIL ric_top (not signed off): 28 passed;
-failed: electrical`. The one miss is the slew at `pix_rst_n_buffer_4_0/A`, 0.7068 ns at
-the slow corner, at the end of the reset tree's 1,475 um trunk `pix_rst_n_5_0`, which the
-ECO round keeps out of buffering. Setup is +0.516 ns and hold +0.050 ns. RC correlation
-reads 200 of 200 paths and 39.5% of nets. The stage margins fail with 159 pairs. The
-views timing check fails on one hold 52 ps pessimistic (`apb_addr[4]`), and the strict
-antenna deck marks 10 new gates in the row-buffer stack (ratios up to 263.2). A slew buffer
-on that trunk in the ECO round (run R32) left 11 pins over the limit and was reverted.
-A release of this flow needs the trunk's slew mended and a clean `make signoff` run.
+Release 1.3 (commit 8237cb4, build R30, record `runs/r29_r30_release.rst`) had the flow
+before the trial global route. It signed off with setup +0.380 ns and hold +0.051 ns,
+and read 38.7% of nets and 188 of 200 paths for requirement 4.
 
-Two of the project's own checks fail on R30, and `make signoff` exits with status 2 on
-them and on the strict deck's then unlisted pins. Both are listed in `signoff/pending`:
+Two of the project's own checks fail on R35, and `make signoff` exits with status 2 on
+them. Both are listed in `signoff/pending`:
 
-- **RC correlation (requirement 4).** 38.7% of the 8,884 nets over 100 um are within 10%
-  of their extracted capacitance, against the 90% asked. 188 of the 200 worst paths are
-  within 5%, against 200. Release 1.2 read 41.5% and 200 of 200. The 12 paths over 5%
-  all run from the row buffer's `pair_select` register to the lane feeds, through
-  long nets with 37% to 63% of their capacitance in coupling, which the estimate reads
-  8% to 28% low. The lower repair margins no longer strengthen those paths before
-  routing, so they now lead the worst 200. Sizing their drivers left the ratio
-  unchanged, and slew repair on the full global route overflowed the channel between RB2
-  and RB0 (trials T7 and T8). The trace is in `runs/r26_rc_trace.rst`; earlier layer
-  tables are in `runs/rc_correlation_attempts.rst`. The flow at HEAD (above) repairs
-  those paths on a trial global route after the tree: on R31, its first build, all 200
-  paths are within 5%, and 39.5% of 8,889 nets are within 10%. That is still under
-  release 1.2's 41.5%; no trial so far reached it (`runs/t9_t17_rc_trials.rst`).
-- **Stage margins (requirement 5).** 196 pairs of endpoint and stage fall below their
-  bound, every one with 1.85 ns or more of extracted slack.
+- **RC correlation (requirement 4).** All 200 of the worst paths at global route are
+  within 5% of their routed delay (0.954 to 1.013), but only 39.5% of the 8,889 nets
+  over 100 um are within 10% of their extracted capacitance, against the 90% asked.
+  Release 1.2 read 41.5%, and release 1.3 38.7% with 188 of 200 paths. The row buffer's
+  long nets are 25.1% within 10% (median ratio 0.850, half their capacitance in
+  coupling), which per-layer values cannot follow. The path part was mended by the trial
+  global route after the tree (`runs/t9_t17_rc_trials.rst`); no trial reached the net
+  part. The trace is in `runs/r26_rc_trace.rst`; earlier layer tables are in
+  `runs/rc_correlation_attempts.rst`.
+- **Stage margins (requirement 5).** 159 pairs of endpoint and stage fall below their
+  bound (11 at placement, 1 after the tree, 147 at global route). The worst is
+  `u_rst_apb_sync/stage1` `SCD`, 0.873 ns below. Fourteen lane feed registers end with
+  0.878 to 1.836 ns of extracted slack, up to 0.201 ns below their global-route bound;
+  the worst, `u_lane1/u_feed/stage[115]`, ends the row buffer's `pair_select` path.
+
+Two further parts of `make signoff` fail on R34, whose database differs from R35's in a
+few routes only; on R35 they had not finished when this was written. Both are misses,
+not traced (record `runs/r33_r35_reset_trunk.rst`):
+
+- **Views timing.** No model figure is optimistic, but the hold of `apb_addr[4]` on
+  `clk_apb` reads 52 ps pessimistic (model 0.703 ns, flat 0.755 ns), over the 50 ps
+  that an unlisted figure may have. R31 read the same.
+- **Strict antenna deck.** 78 markers: 32 at the three listed pins, and 46 at 10 gates
+  in the row-buffer stack with ratios 210.6 to 263.2, eight of the gates over 220. R31
+  read the same.
+- The integration top passes (worst pessimism 0.238 ns on the listed `pix_data[87]`
+  hold).
 
 Release 1.2 (commit 117aece, build R18, record `runs/r18_release.rst`) has the flow
 before the stage margins. It passed RC correlation's path part (200 of 200) and the
@@ -103,39 +110,39 @@ R06) before the grid was moved out of the channels, and has not been tried since
 
 ## Targets and measured results
 
-All figures are from R30, the build of release 1.3, unless the run column says
-otherwise. R29 gave the same figures.
+All figures are from R35, the build of release 1.4, unless the run column says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.380 ns (`u_row_buffer/pair_select` into `u_lane1/u_feed/stage[115]`), no endpoint below zero; the SRAM read paths at +0.786 ns or more | R30 |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.051 ns at the fast corner (`shift`; +0.053 ns in `func`), +0.184 ns at the slow corner | R30 |
-| Scan shift at 25 MHz | no negative slack | setup +5.988 ns, hold +0.051 ns, recovery +34.62 ns on the reset bypass under the 37.7 ns bound | R30 |
-| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R30 |
-| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.579 ns at the slow corner (`eco3_slew_buffer_1/A`), worst capacitance 55.08 fF (RB0's `A_DOUT[20]`, limit 64 fF) | R30 |
-| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 89.14 ps; `clk_pix` port skew 0.472 ns (limit 0.5 ns); every SRAM clock ahead of its capture flops (37 ps at the closest, RB2 at the fast corner) | R30 |
-| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 53.84% after the ECO round | R30 |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R30 |
-| Static IR drop | 2.5% per rail | 1.28% on VDD and 0.67% on VSS at the workload's 98.3 mW, fed at the TopMetal1 pins (`ir` passes) | R30 |
-| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal1 39.73%, Metal2 39.63%, Metal3 41.43%, Activ 37.47%); LVS matches every pin, SRAMs as black boxes | R30 |
-| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | 32 markers at 6 gates of 3 pins, ratios 201.9 to 207.8, each pin listed in `signoff/pending` (none over 220) | R30 |
-| Hand-off models against flat timing | no optimistic figure; at most 50 ps pessimistic unless listed | none optimistic in either mode at any corner; worst pessimism 0.115 ns (`pix_data[87]` hold, a listed long port net) | R30 |
-| Integration top | block placed from its LEF, pins reached, model no better than flat | 272 pins routed without overflow or violation; none optimistic with sg13g2_buf_2 and buf_8 drivers and 5 to 25 fF loads; worst pessimism 0.230 ns (`pix_data[87]` hold, listed) | R30 |
-| Idle power | at most 15% of load | 4.00% (4.677 mW idle against 117.059 mW, typical corner, extracted) | R30 |
-| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R30 |
-| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | **miss**: 38.7% of 8,884 nets; 188 of 200 paths (func), the 12 misses on the `pair_select` tree (record `runs/r26_rc_trace.rst`). The flow at HEAD, on R31: 39.5% of 8,889 nets (miss); 200 of 200 paths (record `runs/r31_r32_flow_runs.rst`) | R30, R31 |
-| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 1.18, 1.41 and 0.42 ns from R19's correlation data, repaired to by the flow; 196 pairs below, every one with 1.85 ns or more of extracted slack, worst 0.951 ns below (`u_rst_apb_sync/stage1` `SCD`) | R19, R30 |
-| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R30 |
+| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.516 ns (`u_row_buffer/pair_select` into `u_lane1/u_feed/stage[115]`), no endpoint below zero | R35 |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.050 ns at the fast corner (`shift`; +0.051 ns in `func`), +0.178 ns at the slow corner | R35 |
+| Scan shift at 25 MHz | no negative slack | setup +6.002 ns, hold +0.050 ns, recovery +34.67 ns on the reset bypass under the 37.7 ns bound | R35 |
+| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R35 |
+| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.586 ns at the slow corner (`eco1_clock_buffer_3/A`), worst capacitance 57.08 fF (RB2's `A_DOUT[26]`, limit 64 fF); the pixel reset trunk's load `pix_rst_n_buffer_4_0/A` at 0.169 ns behind the ECO round's trunk buffer (0.707 ns on R31) | R35 |
+| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 86.54 ps; `clk_pix` port skew 0.440 ns (limit 0.5 ns); every SRAM clock ahead of its capture flops (26 ps at the closest, RB3 at the fast corner) | R35 |
+| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 54.03% after the ECO round | R35 |
+| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R35 |
+| Static IR drop | 2.5% per rail | 1.62% on VDD and 0.81% on VSS at the workload's 98.4 mW, fed at the TopMetal1 pins (`ir` passes) | R35 |
+| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal1 39.71%, Metal2 39.58%, Metal3 41.46%, Activ 37.46%); LVS matches every pin, SRAMs as black boxes | R35 |
+| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | **miss** on R34 (R35's deck had not finished when this was written): 78 markers, 32 of them at the 6 gates of the 3 pins listed in `signoff/pending` (ratios 201.9 to 207.8), and 46 at 10 gates in the row-buffer stack (x 1,101 to 1,123 um), ratios 210.6 to 263.2 (eight of the gates over 220), not traced and not listed, as on R31 | R34 |
+| Hand-off models against flat timing | no optimistic figure; at most 50 ps pessimistic unless listed | **miss** on R34 (R35's views had not finished when this was written): none optimistic; one unlisted figure 52 ps pessimistic, the `apb_addr[4]` hold on `clk_apb` (model 0.703 ns, flat 0.755 ns), not traced, as on R31; worst listed pessimism on `pix_data[87]` hold | R34 |
+| Integration top | block placed from its LEF, pins reached, model no better than flat | 272 pins routed without overflow or violation; none optimistic; worst pessimism 0.238 ns (`pix_data[87]` hold, listed) | R34 |
+| Idle power | at most 15% of load | 4.00% (4.684 mW idle against 117.212 mW, typical corner, extracted) | R35 |
+| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R35 |
+| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | **miss**: 39.5% of 8,889 nets; 200 of 200 paths (func), routed over estimated delay 0.954 to 1.013 | R35 |
+| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 1.18, 1.41 and 0.42 ns from R19's correlation data, repaired to by the flow; 159 pairs below (11 placement, 1 tree, 147 global route), worst 0.873 ns below (`u_rst_apb_sync/stage1` `SCD`); 14 lane feed registers end with 0.878 to 1.836 ns of extracted slack | R19, R35 |
+| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R35 |
 | Cell count | about 32,000 | 37,515 logic cells at STEP_COUNT 4 (the specification's planned size, corrected from the first synthesis) | R01 |
-| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R30 |
-| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R30 |
+| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R35 |
+| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R35 |
 
-Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R30's report
-excerpts in `runs/r30/`: worst slack per mode, corner and check; every timing,
+Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R35's report
+excerpts in `runs/r35/`: worst slack per mode, corner and check; every timing,
 electrical, clock and antenna item; DRC and density; the global route's congestion; the
-check lines of sign-off and the own checks; the ECO rounds; the stage margins; the
-views' and the integration top's timing against flat timing; and the strict antenna
-deck.
+check lines of sign-off and the own checks; the ECO rounds; the stage margins; and the
+reset trunk's slews. R34's views, integration top and strict antenna deck are in
+`runs/r34/`.
 
 ## Test command
 
@@ -157,7 +164,8 @@ in `build/views`, read back and timed against flat timing), the integration top 
 integration-floorplan integration-timing`) and the kit's strict antenna deck (`make
 antenna-strict`). It took 2 h 39 min on 8 threads for R30: synthesis to GDS 42 minutes, the ECO
 round 38, sign-off 37, and the own checks, views, integration top and strict antenna
-deck 42. R16 took four hours on another machine. It runs outside CI.
+deck 42. R35 took 2 h 41 min to the end of sign-off, beside another run on the same
+machine. R16 took four hours on another machine. It runs outside CI.
 
 ## Tools
 

@@ -18,7 +18,8 @@ proc occupancy_add {x0 y0 x1 y1} {
   }
 }
 
-proc occupancy_build {block} {
+# With fixed_only, cells that the legalizer may still move leave their place free.
+proc occupancy_build {block {fixed_only 0}} {
   set ::eco_rows [dict create]
   set ::eco_used [dict create]
   set base ""
@@ -32,7 +33,7 @@ proc occupancy_build {block} {
   }
   set ::eco_row_base $base
   foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
+    if {![$inst isPlaced] || ($fixed_only && ![$inst isFixed] && ![[$inst getMaster] isBlock])} {
       continue
     }
     set box [$inst getBBox]

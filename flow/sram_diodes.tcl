@@ -1,0 +1,49 @@
+# DIODES AT THE SRAM INPUTS
+# check_antennas reads an SRAM input as the LEF's gate area behind the pin and passes a
+# net once a driver or diode joins it on any layer. The strict antenna deck counts each
+# layer's metal until a diffusion joins on that layer or below. On run R35 it marked ten
+# gates inside RB0 and RB1, ratios 210.6 to 263.2: the tie nets of A_BIST_ADDR[0], [5]
+# and [7] ran 158 to 189 um on Metal3 from the pin before a Metal4 hop to their tie
+# cells, and A_ADDR[1] and [3] reached their drivers and diodes only over Metal4 and
+# Metal5. Every SRAM input therefore gets a diode in the nearest free gap in front of
+# its pin, fixed before the placement's repair and legalization, which then place the
+# other cells around it. The row buffer's channels are full after global placement, and
+# the legalizer left 838 of the 1,736 diodes over 20 um from their pins when they came in
+# at global route.
+source [file join [file dirname [info script]] eco_place.tcl]
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(TECH_ANTENNA_CELL)]
+set reach [$block micronsToDbu 40]
+occupancy_build $block 1
+set diodes 0
+set missing {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set place [free_place $x $y [$diode_master getWidth] $reach]
+    if {$place eq ""} {
+      lappend missing [$macro getName]/[[$iterm getMTerm] getName]
+      continue
+    }
+    lassign $place x y orient distance
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus FIRM
+    incr diodes
+  }
+}
+global_connect
+utl::info FLW 860 "sram_diodes: $diodes diodes fixed at the SRAM inputs"
+if {[llength $missing] > 0} {
+  utl::error FLW 861 "sram_diodes: no free gap within 40 um of [llength $missing] SRAM inputs: [lrange $missing 0 9]"
+}

@@ -1191,6 +1191,9 @@ the APB outputs too late in the model, which is optimistic for hold). The model 
 therefore measures, without derates, the arrival after the first
 stage of every input net (the outputs of each gate on the net, or the register or SRAM
 pin itself), once from the model's ideal edge and once behind each reference driver.
+Antenna diodes are left out, because no path passes them. A diode at the far end of a
+long port net arrives later than the gate beside it and would otherwise set the pin's
+late load.
 The Liberty writer turns the differences into lumped loads by a sweep of each driver in
 OpenSTA, and writes them as ``rise_capacitance_range`` and ``fall_capacitance_range``:
 

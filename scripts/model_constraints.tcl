@@ -164,6 +164,12 @@ proc stage_arrivals { ports } {
   set arrivals {}
   foreach port $ports {
     foreach pin [get_pins -quiet -of_objects [get_nets $port]] {
+      # Antenna diodes have no arcs and no path passes them, so they are skipped. At the
+      # far end of a long port net a diode arrives later than the gate beside it and
+      # would set the pin's late load.
+      if { [llength [[get_lib_cells -of_objects [$pin instance]] timing_arc_sets]] == 0 } {
+        continue
+      }
       foreach name [first_stage $pin] {
         foreach side {min max} {
           foreach edge {rise fall} {

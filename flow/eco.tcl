@@ -10,6 +10,7 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] channel_group.tcl]
 source [file join [file dirname [info script]] antenna_kept_nets.tcl]
 source [file join [file dirname [info script]] eco_place.tcl]
+source [file join [file dirname [info script]] sram_diodes.tcl]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -202,6 +203,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   check_placement -verbose
+  reconnect_sram_diodes
 
   # REROUTE
   # Wires of every net whose pins changed or moved are removed, and the router connects

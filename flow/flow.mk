@@ -26,13 +26,13 @@ FLOW_GLOBAL_PLACE_INPUTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/
 FLOW_PLACE_INPUTS = flow/channel_group.tcl flow/reset_tree.tcl flow/place_repair.tcl
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/config_cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/channel_group.tcl
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/config_grt.mk flow/channel_group.tcl flow/post_global_route.tcl flow/report_timing.tcl \
-  flow/antenna_kept_nets.tcl
+  flow/antenna_kept_nets.tcl flow/sram_diodes.tcl flow/eco_place.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/config_route.mk flow/antenna_kept_nets.tcl
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/config_finish.mk
 # The ECO round's fixes; another file can be tried with ECO_FIXES_FILE=..., in a
 # checkout of its own, since sign-off reads the ECO variant.
 ECO_FIXES_FILE ?= flow/eco_fixes.tcl
-FLOW_ECO_INPUTS = flow/eco.tcl flow/eco_place.tcl $(ECO_FIXES_FILE) flow/eco_extract.tcl flow/channel_group.tcl flow/antenna_kept_nets.tcl constraints/shift.sdc \
+FLOW_ECO_INPUTS = flow/eco.tcl flow/eco_place.tcl flow/sram_diodes.tcl $(ECO_FIXES_FILE) flow/eco_extract.tcl flow/channel_group.tcl flow/antenna_kept_nets.tcl constraints/shift.sdc \
   constraints/interface.sdc constraints/scan.sdc
 
 define flow_stamp

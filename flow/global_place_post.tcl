@@ -4,3 +4,4 @@
 source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] scan_stitch.tcl]
 source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] clock_gates.tcl]
 source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] sram_diodes.tcl]
+place_sram_diodes

@@ -42,6 +42,8 @@ grt::set_allow_congestion 1
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] sram_diodes.tcl]
+reconnect_sram_diodes
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::global_route_congestion_report
 
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -12,38 +12,66 @@
 # at global route.
 source [file join [file dirname [info script]] eco_place.tcl]
 
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $::env(TECH_ANTENNA_CELL)]
-set reach [$block micronsToDbu 40]
-occupancy_build $block 1
-set diodes 0
-set missing {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
+proc place_sram_diodes {} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $::env(TECH_ANTENNA_CELL)]
+  set reach [$block micronsToDbu 40]
+  occupancy_build $block 1
+  set diodes 0
+  set missing {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set place [free_place $x $y [$diode_master getWidth] $reach]
+      if {$place eq ""} {
+        lappend missing [$macro getName]/[[$iterm getMTerm] getName]
+        continue
+      }
+      lassign $place x y orient distance
+      set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+      [$diode findITerm A] connect $net
+      $diode setOrient $orient
+      $diode setLocation $x $y
+      $diode setPlacementStatus FIRM
+      odb::dbStringProperty_create $diode sram_pin "[$macro getName] [[$iterm getMTerm] getName]"
+      incr diodes
+    }
   }
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok x y
-    set place [free_place $x $y [$diode_master getWidth] $reach]
-    if {$place eq ""} {
-      lappend missing [$macro getName]/[[$iterm getMTerm] getName]
-      continue
-    }
-    lassign $place x y orient distance
-    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setOrient $orient
-    $diode setLocation $x $y
-    $diode setPlacementStatus FIRM
-    incr diodes
+  global_connect
+  utl::info FLW 860 "sram_diodes: $diodes diodes fixed at the SRAM inputs"
+  if {[llength $missing] > 0} {
+    utl::error FLW 861 "sram_diodes: no free gap within 40 um of [llength $missing] SRAM inputs: [lrange $missing 0 9]"
   }
 }
-global_connect
-utl::info FLW 860 "sram_diodes: $diodes diodes fixed at the SRAM inputs"
-if {[llength $missing] > 0} {
-  utl::error FLW 861 "sram_diodes: no free gap within 40 um of [llength $missing] SRAM inputs: [lrange $missing 0 9]"
+
+# Hold repair puts delay cells in front of SRAM inputs and leaves the diode on the net
+# before them: after the placement's repair on run R36, 392 inputs were driven by delay
+# cells 10 to 550 um away, with their diodes on the other side. Each diode therefore goes
+# back to its pin's net before the last global route of a stage and before the ECO
+# round reroutes.
+proc reconnect_sram_diodes {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst sram_pin]
+    if {$property eq "NULL"} {
+      continue
+    }
+    lassign [$property getValue] macro pin
+    set net [[[$block findInst $macro] findITerm $pin] getNet]
+    set anode [$inst findITerm A]
+    if {[$anode getNet] ne $net} {
+      $anode disconnect
+      $anode connect $net
+      incr moved
+    }
+  }
+  utl::info FLW 862 "sram_diodes: $moved diodes back on their SRAM input's net"
 }

@@ -23,8 +23,9 @@ FLOW_SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) $(FLOW_STAMPS)/config_front.mk $(
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.py flow/scan_replace.tcl
 FLOW_GLOBAL_PLACE_INPUTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/sram_diodes.tcl \
   flow/eco_place.tcl
-FLOW_PLACE_INPUTS = flow/channel_group.tcl flow/reset_tree.tcl flow/place_repair.tcl
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/config_cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/channel_group.tcl
+FLOW_PLACE_INPUTS = flow/channel_group.tcl flow/reset_tree.tcl flow/place_repair.tcl flow/sram_diodes.tcl flow/eco_place.tcl
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/config_cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/channel_group.tcl \
+  flow/sram_diodes.tcl flow/eco_place.tcl
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/config_grt.mk flow/channel_group.tcl flow/post_global_route.tcl flow/report_timing.tcl \
   flow/antenna_kept_nets.tcl flow/sram_diodes.tcl flow/eco_place.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/config_route.mk flow/antenna_kept_nets.tcl

@@ -6,12 +6,14 @@ source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname $::env(POST_CTS_TCL)] sram_clocks.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] sram_diodes.tcl]
 
 # REPAIR
 # Setup and hold at both corners at once, setup to the tree's stage margin and hold with
 # the margin from the configuration.
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 repair_timing_helper
+reconnect_sram_diodes
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -53,6 +55,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -global_routing
 repair_timing_helper
+reconnect_sram_diodes
 detailed_placement
 check_placement -verbose
 estimate_parasitics -global_routing

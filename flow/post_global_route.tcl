@@ -7,6 +7,8 @@ grt::set_allow_congestion 1
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 repair_timing_helper
+source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] sram_diodes.tcl]
+reconnect_sram_diodes
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
@@ -41,9 +43,8 @@ grt::set_congestion_iterations 5
 grt::set_allow_congestion 1
 repair_timing_helper
 detailed_placement
-check_placement -verbose
-source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] sram_diodes.tcl]
 reconnect_sram_diodes
+check_placement -verbose
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::global_route_congestion_report
 
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -54,8 +54,9 @@ proc place_sram_diodes {} {
 # Hold repair puts delay cells in front of SRAM inputs and leaves the diode on the net
 # before them: after the placement's repair on run R36, 392 inputs were driven by delay
 # cells 10 to 550 um away, with their diodes on the other side. Each diode therefore goes
-# back to its pin's net before the last global route of a stage and before the ECO
-# round reroutes.
+# back to its pin's net after every repair. A buffer that a repair put on the way to a
+# diode then drives nothing, and the detailed router stops on its pin (DRT-0222, run
+# R39), so such cells are taken out.
 proc reconnect_sram_diodes {} {
   set block [ord::get_db_block]
   set moved 0
@@ -73,5 +74,42 @@ proc reconnect_sram_diodes {} {
       incr moved
     }
   }
-  utl::info FLW 862 "sram_diodes: $moved diodes back on their SRAM input's net"
+
+  set removed 0
+  while {1} {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inputs 0
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          lappend outputs [$iterm getNet]
+        } elseif {[$iterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      if {$inputs != 1 || [llength $outputs] != 1} {
+        continue
+      }
+      set net [lindex $outputs 0]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend unloaded $inst $net
+      }
+    }
+    if {[llength $unloaded] == 0} {
+      break
+    }
+    foreach {inst net} $unloaded {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  utl::info FLW 862 "sram_diodes: $moved diodes back on their SRAM input's net, $removed cells without a load taken out"
 }

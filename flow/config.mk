@@ -75,7 +75,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # Hold is repaired after placement as well as after the tree, and setup works to the
 # placement's stage margin in scripts/stage_margins.csv.
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-export PLACE_SETUP_SLACK_MARGIN = 1.18
+export PLACE_SETUP_SLACK_MARGIN = 0.66
 export PLACE_HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
@@ -98,7 +98,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.03
 # Setup repair after the tree works to the tree's stage margin in scripts/stage_margins.csv.
-export CTS_SETUP_SLACK_MARGIN = 1.41
+export CTS_SETUP_SLACK_MARGIN = 1.05
 
 # GLOBAL ROUTE
 # Repair and hold buffers in the channels join the row buffer's group before legalizing.
@@ -115,7 +115,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Setup repair at global route works to the stage's margin in scripts/stage_margins.csv.
-export GRT_SETUP_SLACK_MARGIN = 0.42
+export GRT_SETUP_SLACK_MARGIN = 0.63
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64

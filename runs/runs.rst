@@ -527,3 +527,63 @@ One row per run that decided something. Timing is setup at the slow corner in mo
      - 0 (every deck)
      - 1,036,465
      - r33_r35_reset_trunk.rst
+   * - R36
+     - the diode change, at a commit later rewritten as 4b0550c (clean build)
+     - stopped after the tree: the placement's hold repair cut 392 SRAM inputs off their diodes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_r41_sram_diodes.rst
+   * - R37
+     - 9b9a585 (clean build)
+     - stopped after the tree, as R36
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_r41_sram_diodes.rst
+   * - R38
+     - an earlier form of dc668f7 (clean build)
+     - stopped at global route, the same flow as R39 there
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_r41_sram_diodes.rst
+   * - R39
+     - dc668f7 (clean build)
+     - detailed routing stopped with DRT-0222 on seven wire buffers that drove nothing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_r41_sram_diodes.rst
+   * - R40
+     - 94853ce (clean build, release 1.5)
+     - GDS, sign-off (SIGNOFF PASS), own checks (RC correlation and stage margins fail), views and integration top pass, strict antenna deck 4 gates under 220, listed after the run
+     - +0.601 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0 (every deck)
+     - 1,039,842
+     - r36_r41_sram_diodes.rst
+   * - R41
+     - 80cd785 (clean build, beside R40)
+     - GDS, sign-off (SIGNOFF PASS), own checks (RC correlation and stage margins fail), views and integration timing fail, strict antenna deck passes
+     - +0.632 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0 (every deck)
+     - 1,039,359
+     - r36_r41_sram_diodes.rst

@@ -235,8 +235,8 @@ the median, 99th percentile and worst of ``slack_stage - slack_final``, the coun
 the margin and the endpoint at the worst, and then the ten pairs furthest below. It also
 writes a proposal, ``build/checks/margins/stage_margins_proposed.csv``, in which a
 stage's margin is its worst loss over all endpoints, rounded up to 10 ps. That proposal
-is a figure of the run, not a margin. The margins in ``scripts/stage_margins.csv`` (1.18,
-1.41 and 0.42 ns, and 0 at sign-off) come from run R19 by ``scripts/margin_basis.py``,
+is a figure of the run, not a margin. The margins in ``scripts/stage_margins.csv`` (0.66,
+1.05 and 0.63 ns, and 0 at sign-off) come from run R35 by ``scripts/margin_basis.py``,
 which reads the check's slack files and sets apart the endpoints whose losses have known
 causes other than estimation. The ``source`` column names the run, the endpoints left
 out and the endpoint that sets each margin. The implementation note (section Stage
@@ -252,10 +252,9 @@ Before any timing the check fails when:
 While timing, it fails when ``read_spef`` names a net or pin that the final database
 lacks (STA-1648 to STA-1650), or when a session gives no endpoint slack.
 
-On run R35, the build of release 1.4, which repairs to these margins, the check fails
-with 159 pairs; fourteen lane feed registers among them end with 0.878 to 1.836 ns of
-extracted slack (implementation note, section Stage margins). On R30, the build of
-release 1.3, it failed with 196 pairs, every one of them at 1.85 ns or more.
+On run R40, the build of release 1.5, which repairs to these margins, the check fails
+with 49 pairs, every one of them with 1.859 ns of extracted slack or more
+(implementation note, section Stage margins).
 
 Limits: the margins rest on one run, and only the slow corner is judged.
 

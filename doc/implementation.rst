@@ -9,11 +9,9 @@ and the make fragment ``flow/flow.mk``. Constraints are in ``constraints/``, one
 mode. This note gives the sizes and the reasons behind them. The specification
 (section Floorplan) gives the plan that they implement.
 
-The flow described here is that of release 1.4. Its build is run R35 (``make signoff`` of
-commit ffcb01c, record ``runs/r33_r35_reset_trunk.rst``). Up to the ECO round's last
-round it repeats R31, the first build of the flow with repair on a trial global route
-after the tree (commit 11dbe97, record ``runs/r31_r32_flow_runs.rst``). A figure that
-names an earlier run is that run's, and is kept where it gave the reason for a setting.
+The flow described here is that of release 1.5. Its build is run R40 (``make signoff`` of
+commit 94853ce, record ``runs/r36_r41_sram_diodes.rst``). A figure that names an earlier
+run is that run's, and is kept where it gave the reason for a setting.
 
 Outline
 -------
@@ -100,6 +98,24 @@ the east side of the stack put their pins into the last global-route cell over t
 macros, which the macro covers to 86% and which has no capacity left after the layer
 adjustments. Global routing then ended with 27 cells of overflow, every one in that
 column (run A2, first attempt).
+
+Every SRAM input with a signal net gets an antenna diode (``sg13g2_antennanp``) in front
+of its pin, 1,736 in all. ``flow/sram_diodes.tcl`` runs right after global placement,
+puts each diode in the nearest free gap within 40 um of its pin and fixes it there, so
+the placement's repair and legalization place the other cells around it. Added at
+global route instead, the diodes met full channels, and the legalizer left half of them
+over 20 um from their pins. ``check_antennas`` passes an SRAM input once a driver or
+diode joins its net on any layer. The strict antenna deck counts each layer's metal
+until a diffusion joins on that layer or below, and it marked address pins whose nets
+ran 160 to 190 um on Metal3 from the pin before a Metal4 hop to their tie cell or
+driver. A diode at the pin joins the net on Metal2. Hold repair puts delay cells in
+front of SRAM inputs, often far from the pin, and leaves the diode on the net before
+them, so each diode carries its pin's name and goes back to that pin's net after every
+repair: after the placement's repair, after each repair of the tree and global-route
+stages, and in each ECO round before its reroute (``reconnect_sram_diodes``, FLW-0862).
+A cell with one input and one output that is then left driving nothing is taken out,
+because the router cannot reach a pin that no net needs (DRT-0222). In R40, 392 diodes
+went back after the placement's repair, and none later.
 
 Channels
 --------
@@ -586,10 +602,11 @@ placement   ``PLACE_DENSITY``                   0.60          lanes stay compact
 placement   ``GPL_ROUTABILITY_DRIVEN``          1             the read buses crowd the channel mouths
 placement   ``ENABLE_DPO``                      0             the detailed improver ignores the region (DPL-0008)
 placement   ``PRE_DETAIL_PLACE_TCL``            channel hook  buffers in a channel join its group
-placement   ``POST_GLOBAL_PLACE_TCL``           global_place  chains by location, then root clock gates fixed at
-                                                              the pin, before repair buffers either
+placement   ``POST_GLOBAL_PLACE_TCL``           global_place  chains by location, root clock gates fixed at the
+                                                              pin, diodes fixed at the SRAM inputs, all before
+                                                              repair buffers
 placement   ``POST_RESIZE_TCL``                 place_repair  hold repair, setup repair to the stage margin
-placement   ``PLACE_SETUP_SLACK_MARGIN``        1.18 ns       the placement's stage margin
+placement   ``PLACE_SETUP_SLACK_MARGIN``        0.66 ns       the placement's stage margin
 placement   ``PLACE_HOLD_SLACK_MARGIN``         0.03 ns       as after the tree
 routing     ``MIN/MAX_ROUTING_LAYER``           Metal2/5      signals stay below TopMetal1
 tree        ``PRE_CTS_TCL``                     pre_cts       trunk buffers at the pin, SRAM clocks taken out
@@ -599,14 +616,14 @@ tree        ``SKIP_CTS_REPAIR_TIMING``          1             repair follows the
 tree        ``POST_CTS_TCL``                    post_cts      SDC again, SRAM clocks, repair, clock rules off,
                                                               repair on a trial global route
 tree        ``HOLD_SLACK_MARGIN``               0.03 ns       a small margin for extraction after routing
-tree        ``CTS_SETUP_SLACK_MARGIN``          1.41 ns       the tree's stage margin
+tree        ``CTS_SETUP_SLACK_MARGIN``          1.05 ns       the tree's stage margin
 global      ``PRE_GLOBAL_ROUTE_TCL``            channel hook  buffers in a channel join its group
 global      ``GLOBAL_ROUTE_ARGS``               100 rounds    30 left three cells of Metal5 overflow
 global      ``SKIP_INCREMENTAL_REPAIR``         1             the flow's repair stalled on incremental routes
 global      ``SKIP_ANTENNA_REPAIR``             1             the same, for its antenna repair
 global      ``POST_GLOBAL_ROUTE_TCL``           post_global   repair, diodes, a second full route, setup and hold, report
 global      ``MAX_REPAIR_ANTENNAS_ITER_GRT``    5             rounds of diodes in that hook
-global      ``GRT_SETUP_SLACK_MARGIN``          0.42 ns       the global route's stage margin
+global      ``GRT_SETUP_SLACK_MARGIN``          0.63 ns       the global route's stage margin
 detailed    ``DETAILED_ROUTE_END_ITERATION``    64            the router's own limit, stated
 finishing   ``USE_FILL``                        1             metal fill from the platform's ``fill.json``
 ==========  ==================================  ============  =======================================================
@@ -622,73 +639,59 @@ and the flow repairs setup at each stage to its stage's margin.
 ==============  ======  ============================  ===============================================  ==================
 stage           margin  repair setting                endpoint that sets it                            stage -> extracted
 ==============  ======  ============================  ===============================================  ==================
-placement       1.18    ``PLACE_SETUP_SLACK_MARGIN``  ``u_row_buffer/u_rb1/u_macro/A_DIN[45]``         6.687 -> 5.509
-clock tree      1.41    ``CTS_SETUP_SLACK_MARGIN``    ``u_row_buffer/address_b[7]$_DFF_P_/D``          3.486 -> 2.077
-global route    0.42    ``GRT_SETUP_SLACK_MARGIN``    ``u_lane3/u_feed/stage[147]$_DFF_P_/D``          3.453 -> 3.039
+placement       0.66    ``PLACE_SETUP_SLACK_MARGIN``  ``u_output/stage_data[243]$_DFF_P_/SCD``         5.606 -> 4.947
+clock tree      1.05    ``CTS_SETUP_SLACK_MARGIN``    ``u_output/stage_data[230]$_DFF_P_/SCD``         6.091 -> 5.050
+global route    0.63    ``GRT_SETUP_SLACK_MARGIN``    ``u_lane3/u_feed/stage[113]$_DFF_P_/D``          1.882 -> 1.261
 sign-off        0
 ==============  ======  ============================  ===============================================  ==================
 
-We derived them from run R19, ``make finish eco`` of release 1.2's flow on 8 threads:
+We derived them from run R35, the clean ``make signoff`` of release 1.4's flow on 8
+threads:
 
 - Every constrained endpoint was timed at the slow corner in the SDC that the flow wrote
   beside each stage's database, on the base flow's placement, tree and global-route
   databases and on the ECO round's final database with its own extraction, which is the
-  database that sign-off reads (``stage_slacks.tcl``, as in the margin check).
+  database that sign-off reads (``stage_slacks.tcl``, as in the margin check). The base
+  flow's routed database was timed the same way with its own extraction.
 - A stage's margin is its worst ``slack_stage - slack_final``, rounded up to 10 ps, over
   every endpoint whose loss comes from estimation. ``scripts/margin_basis.py`` sets two
   groups apart, whose losses have other causes, and computes the margins from the
-  slacks that the check wrote.
+  slacks (``runs/r35/margin_basis.txt``).
 - The worst loss is used rather than a percentile, because the rule holds for every
-  endpoint. A margin at the 99.9th percentile would leave about 27 endpoints of R19
-  below it.
+  endpoint.
 
 ================  =========  ======  ======  ======  ======
-R19, ns           endpoints  median  p99     p99.9   worst
+R35, ns           endpoints  median  p99     p99.9   worst
 ================  =========  ======  ======  ======  ======
-placement, all    26,913     -0.698  0.842   2.231   4.190
-placement, kept   26,229     -0.699  0.120   0.595   1.178
-tree, all         26,913     0.009   0.581   0.968   1.961
-tree, kept        26,548     0.008   0.534   0.893   1.409
-global, all       26,918     -0.035  0.502   0.660   1.952
-global, kept      26,553     -0.038  0.145   0.266   0.414
+placement, all    26,913     -0.642  0.141   0.505   1.701
+placement, kept   26,792     -0.643  0.120   0.493   0.659
+tree, all         26,913     0.016   0.701   0.948   1.550
+tree, kept        26,793     0.016   0.688   0.941   1.041
+global, all       26,920     -0.024  0.284   0.722   1.293
+global, kept      26,800     -0.024  0.210   0.440   0.621
 ================  =========  ======  ======  ======  ======
 
 The groups set apart:
 
-- At placement, 340 endpoints that lose over 0.5 ns between placement and the tree. The
-  flow now carries each of their three causes from placement on, and on trial T6 (6 threads,
-  gates then fixed before global placement) no endpoint lost more than 0.213 ns from
-  placement to the tree, against 4.316 ns in R19.
-
-  - Hold repair after the tree put delay cells on the APB input paths, whose minimum
-    budget of 0 ns meets the 0.6 ns hold uncertainty of ``clk_apb`` (``apb_rdata[1]``,
-    7.980 to 3.790 ns). ``flow/place_repair.tcl`` repairs hold after placement as
-    well, so these cells are in the placement's slack.
-  - The root clock gates were moved to the ``clk_pix`` pin after placement. The enable
-    of ``u_cg_output`` then reached it over a net of 0.275 pF at 3.7 ns of slew, and its
-    gating check lost 3.81 ns. The gates are now fixed at the pin right after global
-    placement, before the placement's repair, and the clock model gives them their own
-    latency (section Clock model before the tree).
-  - The scan bounds into the register file (``scan_en``, ``scan_mode``, ``scan_in[7]``)
-    count the reference pin's latency after the tree only, about 2.0 ns. Before the
-    tree the bound is now shorter by the model's latency.
-
-- At every stage, 365 endpoints that the ECO round costs over 0.3 ns. In shift both
-  tester clocks are one domain, so the paths between the domains get hold checks there
-  that the flow's SDC cuts, and only the ECO round's last pass repairs them. Its delay
-  cells cost the synchronizer inputs of ``u_status_sync`` and ``u_input`` up to 1.95 ns
-  (``u_sync_clear_request/stage1``, 4.310 to 2.349 ns after the tree) and scan inputs up
-  to 0.92 ns. This cause is not mended, so these endpoints stay in the rule (section
-  Repair to the margins).
+- At every stage, 120 endpoints that the ECO round costs over 0.3 ns, against the base
+  flow's routed database. In shift both tester clocks are one domain, so the paths
+  between the domains get hold checks there that the flow's SDC cuts, and only the ECO
+  round's last pass repairs them. Its delay cells cost the stream outputs (37 of the
+  120), the status synchronizer and scan inputs of the lanes up to 1.30 ns
+  (``u_status_sync/u_sync_config_request/stage1``, 4.301 to 3.003 ns). Every one of
+  them ends with 1.85 ns of extracted slack or more. This cause is not mended, so these endpoints stay in the rule
+  (section The rule on the final run).
+- At placement, one endpoint that loses over 0.5 ns between placement and the tree
+  (``u_lane3/u_feed/stage[168]`` ``SCD``, 5.615 to 5.100 ns).
 
 What sets the margins:
 
-- Placement. The write data of RB1 and RB3 (``A_DIN[45]`` and ``A_DIN[47]``, 1.18 and
-  0.91 ns). We did not trace these paths.
-- Clock tree. The row buffer's address registers and the lane feeds behind the
-  ``pair_select`` fan-out, on nets that cross the die and that extraction loads more
-  than the placement estimate.
-- Global route. The same lane feeds, up to 0.41 ns.
+- Placement and the clock tree. Scan inputs and data of the output unit's stage
+  registers, on nets that the tree and routing load more than the placement estimate.
+- Global route. The lane feeds behind the row buffer's ``pair_select`` tree, up to
+  0.62 ns. The trial global route after the tree (section Clock tree) repairs these
+  paths before the global-route stage, so their loss to the extraction shows against
+  this stage.
 
 Clock model before the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,39 +761,29 @@ second repair the same database ended at hold -0.158 ns (trial G4, record R21 to
 The rule on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run R35, the build of release 1.4 (commit ffcb01c), fails the rule with 159 pairs of
-endpoint and stage below their bound: 11 at placement, 1 after the tree and 147 at
-global route, the worst again ``u_rst_apb_sync/stage1`` ``SCD``, 0.873 ns below
-(``runs/r35/stage_margins.txt``). Fourteen of them end under 1.85 ns of extracted slack,
-all lane feed registers, with 0.878 to 1.836 ns, up to 0.201 ns below their
-global-route bound. The worst, ``u_lane1/u_feed/stage[115]``, ends the row buffer's
-``pair_select`` path: the trial global route after the tree strengthens such paths,
-and their loss to the extraction now shows against the global-route margin.
-
-Run R30, the build of release 1.3 (commit 8237cb4), failed the rule with 196 pairs of
-endpoint and stage below their bound: 11 at placement, 1 after the tree and 184 at
-global route (``runs/r30/stage_margins.txt``). Every one of them ends with 1.85 ns of
-extracted slack or more, so none is near-critical. They are output-unit flops (105),
-the status synchronizer's (29) and scan inputs of the lanes. The worst is
-``u_rst_apb_sync/stage1`` ``SCD``, 15.369 ns at global route and 13.998 ns extracted,
-0.951 ns below its bound. No endpoint under 1.85 ns of final slack falls below its
-bound. Run R20 had 3 lane feeds up to 0.074 ns below. The losses of these endpoints
-were not traced to the ECO round's hold repair as R20's were (record R20).
-Requirement 5 stays a miss, listed in ``signoff/pending``. The mend named for R20 still
-stands: repair hold in shift before global route, so that the stages see the delay
-cells.
-
-The lower margins also cost requirement 4's path figure. Release 1.2 repaired setup
-after the tree to 2.45 ns. The ``pair_select`` paths of the row buffer now reach global
-route through weak cells on long, coupled nets, and lead its 200 worst paths. On them
-the estimate is 5% to 13% short of the extracted delay (``runs/r26_rc_trace.rst``).
+Run R40, the build of release 1.5 (commit 94853ce), fails the rule with 49 pairs of
+endpoint and stage below their bound, at 27 endpoints: 13 pairs at placement, 10 after
+the tree and 26 at global route (``runs/r40/stage_margins.txt``). Every one of them
+ends with 1.859 ns of extracted slack or more, so none is near-critical. They are the
+status synchronizer's flops, the reset synchronizer's scan input, a pixel input
+register, and at global route also lane feeds, SRAM data inputs of the reconstruction
+stores and row-buffer and packer registers. The worst is ``u_rst_apb_sync/stage1``
+``SCD``, 15.782 ns at placement and 14.288 ns extracted, 0.835 ns below its bound.
+Each of the 27 endpoints loses 0.62 to 1.37 ns in the ECO round alone (its slack on the
+base flow's routed database, timed as in the check, against the final one), the group
+that the derivation sets apart. Requirement 5 stays a miss, listed in
+``signoff/pending``. The mend that this group needs still stands: repair hold in shift
+before global route, so that the stages see the delay cells.
 
 Not checked
 ~~~~~~~~~~~
 
-- The margins rest on one run, R19, of release 1.2's flow. R20, R24, R26, R29 and R30
-  are runs of the mended flow from placement to sign-off.
-- The fast corner and the sign-off modes were not compared for R19.
+- The margins rest on one run, R35, of release 1.4's flow, and the flow that repairs to
+  them also differs from R35's by the SRAM input diodes.
+- The fast corner and the sign-off modes were not compared for R35.
+- R35's slack files are not kept, since the machine that ran it was replaced.
+  ``runs/r35/margin_basis.txt`` holds what ``margin_basis.py`` printed on them. The
+  slack files of R40, the first run that repairs to these margins, are in ``runs/r40/``.
 - The check and the flow read the nominal extraction. Sign-off's slow corner carries
   12% more capacitance.
 - The clock model's latencies and uncertainties follow R09's tree, and the gates'
@@ -1425,8 +1418,8 @@ SDCs (integration note, section Integration top).
 On the models written the old way (release 1.1's method, on R17's database) the check
 fails at +1.396 ns (``scan_in[7]``) and +0.382 ns on ``apb_addr[9]`` at the slow corner,
 the figure that release 1.1's own check gave. The figures of the present models, per port
-group, mode and corner, are in ``runs/r18/views_timing.txt`` and
-``runs/r18/integration_timing.txt``.
+group, mode and corner, are in ``runs/r40/views_timing.txt`` and
+``runs/r40/integration_timing.txt`` (release build R40).
 
 Not checked
 ~~~~~~~~~~~
@@ -1581,9 +1574,9 @@ Open items
   slow-corner slew worst on T5 and R16 (``pix_rst_n_buffer_3_0/A``, 0.549 ns against
   0.6 ns). Since the tree is sized to 0.24 ns on estimates, it read 0.441 ns at worst
   on R26.
-- Two margins of the release build R35 are small: the worst slow-corner slew is
-  0.586 ns against 0.6 ns (``eco1_clock_buffer_3/A``), and the ``clk_pix`` port skew
-  0.440 ns against 0.5 ns.
+- Two margins of the release build R40 are small: the ``clk_pix`` port skew is
+  0.489 ns against 0.5 ns at the slow corner (``u_input/write_data[19]``), and the
+  worst slow-corner slew 0.544 ns against 0.6 ns (``u_row_buffer/u_rb1/_188_/A``).
 - The shift round's delay cells for hold endpoints that the repair leaves (commit
   2425033) have added cells only in a session outside the flow on T4's round-3
   database. In R16 the step ran inside the ECO stage and found nothing to do, since the

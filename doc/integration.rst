@@ -10,10 +10,10 @@ fast corners, netlist, SPEF and an SDC for each mode. Everything visible at the 
 registers is specified in the interface note (Interface of ric_top).
 
 Most tables below come from the release build R12, and keep its label. The release
-builds since (R13, R16, R18 and R30) changed the ECO round, the metal fill and the
-repair margins, and R16, R18 and R30 are signed off. Where a figure moved, the text
-gives the later run. The timing models, the integration top and the open items are
-from R30 (release 1.3).
+builds since changed the ECO round, the metal fill, the repair margins and the antenna
+diodes at the SRAM inputs. Where a figure moved, the text gives the later run. The clock
+arrivals, the timing models, the integration top and the open items are from R40
+(release 1.5).
 
 Footprint
 ---------
@@ -132,7 +132,7 @@ note, section Clock tree). Sign-off timing gives the arrival at the registers' c
 pins, counted from the clock port, with sg13g2_buf_4 driving the port, extracted
 parasitics and 5% OCV:
 
-.. list-table:: Clock arrival at the register clock pins, ``func`` and ``shift`` alike (R30)
+.. list-table:: Clock arrival at the register clock pins, ``func`` and ``shift`` alike (R40)
    :header-rows: 1
    :widths: 14 14 18 18 18 18
 
@@ -141,48 +141,50 @@ parasitics and 5% OCV:
      - earliest (ns)
      - mean (ns)
      - latest (ns)
-     - latest on a port path (ns)
+     - farthest from the mean on a port path (ns)
    * - ``clk_pix``
      - slow
-     - 1.796
-     - 2.099
-     - 2.571
-     - 2.571
+     - 1.774
+     - 2.063
+     - 2.552
+     - 2.552
    * - ``clk_pix``
      - typical
-     - 1.129
-     - 1.346
-     - 1.690
-     - 1.617
+     - 1.113
+     - 1.321
+     - 1.614
+     - 1.607
    * - ``clk_pix``
      - fast
-     - 0.756
-     - 0.916
-     - 1.188
-     - 1.089
+     - 0.744
+     - 0.898
+     - 1.130
+     - 1.077
    * - ``clk_apb``
      - slow
-     - 1.114
-     - 1.184
-     - 1.670
-     - 1.505
+     - 1.076
+     - 1.144
+     - 1.681
+     - 1.440
    * - ``clk_apb``
      - typical
-     - 0.689
-     - 0.730
-     - 1.058
-     - 0.907
+     - 0.664
+     - 0.703
+     - 1.080
+     - 0.865
    * - ``clk_apb``
      - fast
-     - 0.452
-     - 0.477
-     - 0.710
-     - 0.581
+     - 0.435
+     - 0.460
+     - 0.737
+     - 0.555
 
-The figures are the sign-off timing of release build R30 (``sink`` lines of its timing
-tables for the first three columns, its port-skew items for the last). In R30, as in
-R12, the latest ``clk_apb`` arrivals are the two flops of the reset synchronizer. In
-R12 they sat behind clock buffers that the ECO round added. The port paths that reach them (from
+The figures are the sign-off timing of release build R40 (``sink`` lines of its timing
+tables for the first three columns, its port-skew items for the last, which name the
+register on a port path farthest from the mean). The latest ``clk_pix`` arrivals are
+registers of the pixel input (``u_input/write_data[19]`` at the slow corner), 0.489 ns
+after the mean against the 0.5 ns that sign-off allows. The latest ``clk_apb`` arrivals
+are the two flops of the reset synchronizer. The port paths that reach them (from
 ``rst_apb_n`` and ``scan_in[7]``) are bounded without clock latency.
 
 The port budgets below count from the mean arrival. The chip's tree should therefore
@@ -467,16 +469,17 @@ on the APB outputs. Two targets use it:
   with the block's model and flat (``ric_top.v`` with sign-off's SPEF), and compares the
   slack at every block pin as the views timing check does.
 
-Both ran on the views of release build R30 (``runs/r29_r30_release.rst``). The worst
-pessimism of the models against flat timing is 0.115 ns in the views check and 0.230 ns
+Both ran on the views of release build R40 (``runs/r36_r41_sram_diodes.rst``). The worst
+pessimism of the models against flat timing is 0.111 ns in the views check and 0.214 ns
 in the integration top, both on the hold of ``pix_data[87]``, a listed long port net.
+No model figure is optimistic.
 
 Open items at hand-off
 ----------------------
 
-Sign-off passes (``SIGNOFF PASS``, release build R30). What stays open:
+Sign-off passes (``SIGNOFF PASS``, release build R40). What stays open:
 
-.. list-table:: Open items (R30)
+.. list-table:: Open items (R40)
    :header-rows: 1
    :widths: 22 50 28
 
@@ -485,19 +488,23 @@ Sign-off passes (``SIGNOFF PASS``, release build R30). What stays open:
      - figure
    * - own ``rc_correlation``
      - nets over 100 um whose estimated capacitance is within 10% of extracted,
-       against 90%, and the 200 worst paths within 5% of their extracted delay
-     - 38.7% of 8,884; 188 of 200
+       against 90%, and the 200 worst paths within 5% of their extracted delay; the
+       one path outside runs along the row buffer's ``pair_select`` tree
+     - 40.0% of 8,811; 199 of 200
    * - own ``stage_margins``
      - endpoints whose extracted slack falls below an earlier stage's slack less that
-       stage's margin (requirement 5), every one with 1.85 ns or more of slack
-     - 196 pairs
+       stage's margin (requirement 5), every one with 1.859 ns or more of slack
+     - 49 pairs
    * - own ``antenna_strict``
      - the kit's antenna deck made stricter as the sign-off notes give it marks two
-       gates at each of three pins: two delay cells (on ``block_data[94]`` and on the
-       port net ``pix_data[50]``) and lane 3's reconstruction SRAM. Each is listed with
-       its cause in ``signoff/pending``, and all are under the 220 that those notes let
-       stand.
-     - 32 markers, ratio up to 207.8 against 200
+       gates at each of two pins: the delay cell on the port net ``pix_data[50]`` and
+       the ``SCD`` input of the scan flop ``u_output/stage_data[303]``. Each is listed
+       with its cause in ``signoff/pending``, and both are under the 220 that those
+       notes let stand.
+     - 18 markers, ratio up to 202.8 against 200
+   * - ``clocks`` (passes)
+     - the ``clk_pix`` port skew is close to its limit
+     - 0.489 ns against 0.5 ns
 
 Not checked
 -----------

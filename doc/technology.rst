@@ -300,18 +300,18 @@ platform check now fails on lists of unequal length (seen failing on a copy of t
 platform with Metal1's height list cut to three entries). The kit's density deck gave
 the figures below on the test block, with 0.6 um on every layer, on the release build
 R09 of ``ric_top``, with the denser Metal2 and Metal3 fill and the decaps, and on the
-release build R30 (release 1.3), with the matched lists. R09 had Activ at 37.48% and
-R30 at 37.47% (35 to 55%), and neither had a DRC marker.
+release build R40 (release 1.5), with the matched lists. R09 had Activ at 37.48% and
+R40 at 37.45% (35 to 55%), and neither had a DRC marker.
 
 ==========  ================  =================  ==============  ==============  =============
 layer       test block,       test block,        ``ric_top``,    ``ric_top``,    deck's range
-            kit's fill.json   platform fill      R09             R30
+            kit's fill.json   platform fill      R09             R40
 ==========  ================  =================  ==============  ==============  =============
-Metal1      19.1%             40.5%              39.82%          39.73%          35 to 60%
-Metal2      28.4%             39.7%              37.92%          39.63%          35 to 60%
-Metal3      30.8%             40.9%              41.23%          41.43%          35 to 60%
-Metal4      34.4%             45.9%              47.63%          47.97%          35 to 60%
-Metal5      33.8%             49.7%              54.30%          53.52%          35 to 60%
+Metal1      19.1%             40.5%              39.82%          39.66%          35 to 60%
+Metal2      28.4%             39.7%              37.92%          39.56%          35 to 60%
+Metal3      30.8%             40.9%              41.23%          41.56%          35 to 60%
+Metal4      34.4%             45.9%              47.63%          47.90%          35 to 60%
+Metal5      33.8%             49.7%              54.30%          53.46%          35 to 60%
 TopMetal1   29.1%             29.1%              34.43%          34.43%          25 to 70%
 TopMetal2   38.4%             38.4%              45.36%          45.36%          25 to 70%
 ==========  ================  =================  ==============  ==============  =============
@@ -647,16 +647,18 @@ On R09 the table puts 38.6% of the 7,473 nets over 100 um within 10% of extracti
 193 of the 200 worst paths within 5%, against the specification's 90% and 200. The
 capacitance per um on one layer spans a factor of two to three with the coupling of
 each wire, and a search over per-layer tables found none above 43.4% of those nets on
-R09. The record of the RC correlation attempts on R09 gives the figures. On the release
-build R30, which this table built, 38.7% of the 8,884 nets over 100 um are within 10%
-and 188 of the 200 worst paths within 5%. The twelve misses run along the row buffer's
-``pair_select`` tree, whose long nets carry 37% to 63% of their capacitance in coupling
-(record ``runs/r26_rc_trace.rst``, on R26, whose databases R30 repeats). The flow since
-commit 11dbe97 repairs those paths on a trial global route after the tree, and on its
-first build R31 all 200 paths are within 5%. Its nets stay at 39.5% of 8,889, with the
-row buffer's long nets at 25.1% (records ``runs/t9_t17_rc_trials.rst`` and
-``runs/r31_r32_flow_runs.rst``). The release build R35 of that flow reads the same
-(``runs/r33_r35_reset_trunk.rst``).
+R09. The record of the RC correlation attempts on R09 gives the figures.
+
+On the release build R40 (release 1.5), which this table built, 40.0% of the 8,811 nets
+over 100 um are within 10% and 199 of the 200 worst paths within 5% (routed over
+estimated delay 0.955 to 1.053). The one miss, 5.3% late, runs along the row buffer's
+``pair_select`` tree to ``u_lane1/u_feed/stage[110]``. The estimate puts the 12 nets of
+that path up to the lane 8% to 29% below their extraction, since such nets carry much
+of their capacitance in coupling (record ``runs/r26_rc_trace.rst``). The flow repairs
+those paths on a trial global route after the tree, and repairs to the stage margins at
+each stage, so whether they reach the 200 worst at global route depends on those
+margins. Of the long nets with over half their capacitance in coupling, 23.4% are
+within 10% (records ``runs/t9_t17_rc_trials.rst`` and ``runs/r36_r41_sram_diodes.rst``).
 
 Checks
 ------
@@ -694,5 +696,5 @@ Open points
   ``make platform-check`` and the rule on the stock don't-use entries would catch a
   lost entry. No such change has been tried.
 - The table measured on R09 has built every release since. No per-layer table meets
-  the specification's net criterion on R09, and on the release build R30 the table
-  misses the path criterion too (section Per-layer RC).
+  the specification's net criterion on R09, and on the release build R40 the table
+  misses the path criterion by one path too (section Per-layer RC).

@@ -12,74 +12,64 @@ also carries the technology set-up that later blocks on this kit inherit.
 
 ![Layout](runs/ric_top_layout.png)
 
-The sign-off command signs the design off: **release 1.4** is the commit that brings
-R35's record (`runs/r33_r35_reset_trunk.rst`). R35 is `make signoff` on 8 threads in a
-clean clone of commit ffcb01c with an empty build folder and the locked files beside it.
-Release 1.4 is built from that commit; the commits after it change records and documents
-only. R35 ended `SIGNOFF PASS ric_top: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`:
+The sign-off command signs the design off: **release 1.5** is the commit that brings
+R40's record (`runs/r36_r41_sram_diodes.rst`). R40 is `make signoff` on 8 threads in a
+clean clone of commit 94853ce with an empty build folder and the locked files beside it,
+from one start to its end. Release 1.5 is built from that commit; the commits after it
+change records and documents only. R40 ended `SIGNOFF PASS ric_top: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`:
 
-- `slack`: setup +0.516 ns, hold +0.050 ns at worst, both modes at all three corners.
-- `electrical`: no pin over a slew, capacitance or fanout limit; worst slew 0.586 ns at
+- `slack`: setup +0.601 ns, hold +0.050 ns at worst, both modes at all three corners.
+- `electrical`: no pin over a slew, capacitance or fanout limit; worst slew 0.544 ns at
   the slow corner.
-- `clocks`: worst register clock pin 86.54 ps, `clk_pix` port skew 0.440 ns.
+- `clocks`: worst register clock pin 96.68 ps, `clk_pix` port skew 0.489 ns against
+  0.5 ns.
 - `antenna`, DRC with every deck and the density deck, LVS, IR drop, the netlist checks,
   bench, mutants and coverage.
 
-R34, a trial of the same ECO round on a rebuilt copy of R31's base flow, also ended
-`SIGNOFF PASS`; its slack figures are within 0.5 ps of R35's. The flow of release 1.4
-repairs slew, setup and hold on a trial global route after the tree (commit 11dbe97,
-trials T9 to T17, `runs/t9_t17_rc_trials.rst`). The ECO round's last round buffers a
-reset trunk with a single load halfway when that load reads over 90% of the slew limit
-(commit ffcb01c; implementation note, section ECO round). On R35 it buffered the pixel
-reset trunk `pix_rst_n_5_0`, whose load read 0.707 ns, and the two halves read 0.094
-and 0.169 ns at their loads (own timing session on sign-off's slow-corner SPEF,
-`runs/r35/reset_trunk.txt`).
+The flow of release 1.5 puts a fixed antenna diode in front of every SRAM input right
+after global placement, and each diode goes back to its pin's net after every repair
+(implementation note, section Macros). It repairs setup to stage margins of 0.66, 1.05
+and 0.63 ns, derived from run R35 of release 1.4's flow (implementation note, section
+Stage margins). Every step that R40 needed runs in `make signoff`, and no ECO script or
+metal patch stands outside the flow.
 
-The flow repairs setup to the stage margins of requirement 5 at placement, after the
-tree and at global route. The margins are 1.18, 1.41 and 0.42 ns, from the correlation
-data of run R19 (implementation note, section Stage margins). Their first layout, R20
-(commit 0ce1486, record `runs/r20_margin_run.rst`), missed hold, clock-tree slew and
-`clk_pix` port skew. The causes were traced and mended in
-`runs/r21_r23_clock_gates.rst` and `runs/r24_r27_signoff.rst`. The clock net whose
-antenna R26 missed was mended at commit 559c67d: the ECO round now puts diodes beside
-the violating pins only. No ECO script or metal patch stands outside the flow. Every
-step that R35 needed runs in `make signoff`.
+The rest of `make signoff` on R40: the views timing check passes (no model figure
+optimistic, worst listed pessimism 0.111 ns on the `pix_data[87]` hold, the `apb_addr[4]`
+hold 29 ps), and so does the integration top (worst 0.214 ns, the same listed hold). The
+strict antenna deck marks four gates, none over 220: the delay cell on the port net
+`pix_data[50]` (ratio 202.8) and the `SCD` input of the scan flop
+`u_output/stage_data[303]` (ratio 202.2). Each is listed with its net, figure and cause in
+`signoff/pending`; the second was listed after the run, so the run's own strict-deck
+check ended on it as unlisted (`runs/r40/antenna_integration.txt`), and the check passes
+on R40's report with the release commit's list (`runs/r40/antenna_strict_listed.txt`).
 
-Release 1.3 (commit 8237cb4, build R30, record `runs/r29_r30_release.rst`) had the flow
-before the trial global route. It signed off with setup +0.380 ns and hold +0.051 ns,
-and read 38.7% of nets and 188 of 200 paths for requirement 4.
-
-Two of the project's own checks fail on R35, and `make signoff` exits with status 2 on
+Two of the project's own checks fail on R40, and `make signoff` exits with status 2 on
 them. Both are listed in `signoff/pending`:
 
-- **RC correlation (requirement 4).** All 200 of the worst paths at global route are
-  within 5% of their routed delay (0.954 to 1.013), but only 39.5% of the 8,889 nets
-  over 100 um are within 10% of their extracted capacitance, against the 90% asked.
-  Release 1.2 read 41.5%, and release 1.3 38.7% with 188 of 200 paths. The row buffer's
-  long nets are 25.1% within 10% (median ratio 0.850, half their capacitance in
-  coupling), which per-layer values cannot follow. The path part was mended by the trial
-  global route after the tree (`runs/t9_t17_rc_trials.rst`); no trial reached the net
-  part. The trace is in `runs/r26_rc_trace.rst`; earlier layer tables are in
-  `runs/rc_correlation_attempts.rst`.
-- **Stage margins (requirement 5).** 159 pairs of endpoint and stage fall below their
-  bound (11 at placement, 1 after the tree, 147 at global route). The worst is
-  `u_rst_apb_sync/stage1` `SCD`, 0.873 ns below. Fourteen lane feed registers end with
-  0.878 to 1.836 ns of extracted slack, up to 0.201 ns below their global-route bound;
-  the worst, `u_lane1/u_feed/stage[115]`, ends the row buffer's `pair_select` path.
+- **RC correlation (requirement 4).** 199 of the 200 worst paths at global route are
+  within 5% of their routed delay (0.955 to 1.053), and 40.0% of the 8,811 nets over
+  100 um are within 10% of their extracted capacitance, against 200 paths and 90% of
+  nets. The one path outside runs along the row buffer's `pair_select` tree to
+  `u_lane1/u_feed/stage[110]`, 5.3% slower than estimated, and the long nets that carry
+  over half their capacitance in coupling are 23.4% within 10%. Per-layer values cannot
+  follow that coupling (technology note, section Per-layer RC; records
+  `runs/r26_rc_trace.rst`, `runs/rc_correlation_attempts.rst` and
+  `runs/t9_t17_rc_trials.rst`).
+- **Stage margins (requirement 5).** 49 pairs of endpoint and stage fall below their
+  bound (13 at placement, 10 after the tree, 26 at global route), at 27 endpoints, each
+  of which loses 0.62 to 1.37 ns in the ECO round alone. Every one ends with
+  1.859 ns of extracted slack or more, so no near-critical endpoint is below its bound.
+  The worst is `u_rst_apb_sync/stage1` `SCD`, 0.835 ns below (implementation note,
+  section The rule on the final run; `runs/r40/below_bound.txt`).
 
-Two further parts of `make signoff` fail on R34, whose database differs from R35's in a
-few routes only; on R35 they had not finished when this was written. Both are misses,
-not traced (record `runs/r33_r35_reset_trunk.rst`):
-
-- **Views timing.** No model figure is optimistic, but the hold of `apb_addr[4]` on
-  `clk_apb` reads 52 ps pessimistic (model 0.703 ns, flat 0.755 ns), over the 50 ps
-  that an unlisted figure may have. R31 read the same.
-- **Strict antenna deck.** 78 markers: 32 at the three listed pins, and 46 at 10 gates
-  in the row-buffer stack with ratios 210.6 to 263.2, eight of the gates over 220. R31
-  read the same.
-- The integration top passes (worst pessimism 0.238 ns on the listed `pix_data[87]`
-  hold).
+Release 1.4 (commit ffcb01c, build R35, record `runs/r33_r35_reset_trunk.rst`) signed
+off with setup +0.516 ns and hold +0.050 ns, without diodes at the SRAM inputs. Its
+strict antenna deck marked ten gates inside RB0 and RB1 at ratios up to 263.2, its
+views check read the `apb_addr[4]` hold 52 ps pessimistic, and fourteen near-critical
+lane feeds fell below their global-route bound. Release 1.3 (commit 8237cb4, build R30,
+record `runs/r29_r30_release.rst`) had the flow before the trial global route after the
+tree, and read 38.7% of nets and 188 of 200 paths for requirement 4.
 
 Release 1.2 (commit 117aece, build R18, record `runs/r18_release.rst`) has the flow
 before the stage margins. It passed RC correlation's path part (200 of 200) and the
@@ -110,39 +100,45 @@ R06) before the grid was moved out of the channels, and has not been tried since
 
 ## Targets and measured results
 
-All figures are from R35, the build of release 1.4, unless the run column says
+All figures are from R40, the build of release 1.5, unless the run column says
 otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.516 ns (`u_row_buffer/pair_select` into `u_lane1/u_feed/stage[115]`), no endpoint below zero | R35 |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.050 ns at the fast corner (`shift`; +0.051 ns in `func`), +0.178 ns at the slow corner | R35 |
-| Scan shift at 25 MHz | no negative slack | setup +6.002 ns, hold +0.050 ns, recovery +34.67 ns on the reset bypass under the 37.7 ns bound | R35 |
-| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R35 |
-| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.586 ns at the slow corner (`eco1_clock_buffer_3/A`), worst capacitance 57.08 fF (RB2's `A_DOUT[26]`, limit 64 fF); the pixel reset trunk's load `pix_rst_n_buffer_4_0/A` at 0.169 ns behind the ECO round's trunk buffer (0.707 ns on R31) | R35 |
-| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 86.54 ps; `clk_pix` port skew 0.440 ns (limit 0.5 ns); every SRAM clock ahead of its capture flops (26 ps at the closest, RB3 at the fast corner) | R35 |
-| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 54.03% after the ECO round | R35 |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R35 |
-| Static IR drop | 2.5% per rail | 1.62% on VDD and 0.81% on VSS at the workload's 98.4 mW, fed at the TopMetal1 pins (`ir` passes) | R35 |
-| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal1 39.71%, Metal2 39.58%, Metal3 41.46%, Activ 37.46%); LVS matches every pin, SRAMs as black boxes | R35 |
-| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | **miss** on R34 (R35's deck had not finished when this was written): 78 markers, 32 of them at the 6 gates of the 3 pins listed in `signoff/pending` (ratios 201.9 to 207.8), and 46 at 10 gates in the row-buffer stack (x 1,101 to 1,123 um), ratios 210.6 to 263.2 (eight of the gates over 220), not traced and not listed, as on R31 | R34 |
-| Hand-off models against flat timing | no optimistic figure; at most 50 ps pessimistic unless listed | **miss** on R34 (R35's views had not finished when this was written): none optimistic; one unlisted figure 52 ps pessimistic, the `apb_addr[4]` hold on `clk_apb` (model 0.703 ns, flat 0.755 ns), not traced, as on R31; worst listed pessimism on `pix_data[87]` hold | R34 |
-| Integration top | block placed from its LEF, pins reached, model no better than flat | 272 pins routed without overflow or violation; none optimistic; worst pessimism 0.238 ns (`pix_data[87]` hold, listed) | R34 |
-| Idle power | at most 15% of load | 4.00% (4.684 mW idle against 117.212 mW, typical corner, extracted) | R35 |
-| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R35 |
-| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | **miss**: 39.5% of 8,889 nets; 200 of 200 paths (func), routed over estimated delay 0.954 to 1.013 | R35 |
-| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 1.18, 1.41 and 0.42 ns from R19's correlation data, repaired to by the flow; 159 pairs below (11 placement, 1 tree, 147 global route), worst 0.873 ns below (`u_rst_apb_sync/stage1` `SCD`); 14 lane feed registers end with 0.878 to 1.836 ns of extracted slack | R19, R35 |
-| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R35 |
+| Pixel clock, setup at the slow corner with 5% OCV and 0.22 ns uncertainty | 7.299 ns, no negative slack | `func`: WNS +0.601 ns (`u_row_buffer/pair_select` into `u_lane1/u_feed/stage[109]`), no endpoint below zero | R40 |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.050 ns at the fast corner in both modes, +0.164 ns at the slow corner | R40 |
+| Scan shift at 25 MHz | no negative slack | setup +6.040 ns, hold +0.050 ns, recovery +34.57 ns on the reset bypass under the 37.7 ns bound | R40 |
+| APB clock 50 MHz, I/O budgets (pixel 2.6 ns, stream 3.6 ns, APB 9 ns) | as specified | `sdc`, `constrained` and `exceptions` pass: budgets as specified, every endpoint constrained | R40 |
+| Slew, capacitance, fanout | Liberty and 0.6 ns | no pin over a limit at any corner in either mode; worst slew 0.544 ns at the slow corner (`u_row_buffer/u_rb1/_188_/A`), worst capacitance 56.23 fF (RB3's `A_DOUT[23]`, limit 64 fF); the ECO round found no reset trunk to buffer | R40 |
+| Clock tree | 150 ps clock slew at the typical corner, SRAM clocks ahead of their capture flops | worst of 8,600 register clock pins 96.68 ps; `clk_pix` port skew 0.489 ns (limit 0.5 ns); every SRAM clock ahead of its capture flops (40 ps at the closest, lane 2's reconstruction SRAM at the fast corner) | R40 |
+| Outline | 1.6:1 at 53% | 2237.76 x 1398.60 um, 52.8% planned, 54.15% after the ECO round | R40 |
+| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | `routing` and `antenna` pass; no signal above Metal5 | R40 |
+| Static IR drop | 2.5% per rail | 0.89% on VDD and 0.71% on VSS at the workload's 98.1 mW, fed at the TopMetal1 pins (`ir` passes) | R40 |
+| DRC, LVS | kit decks, no waiver | every rule deck and the density deck without a marker (Metal1 39.66%, Metal2 39.56%, Metal3 41.56%, Activ 37.45%); LVS matches every pin, SRAMs as black boxes | R40 |
+| Strict antenna deck (the kit's deck made stricter) | ratio 200, listed with cause | 18 markers at 4 gates, ratios 202.2 and 202.8, none over 220, each listed in `signoff/pending` with net and cause (listed after the run); none left inside the SRAMs | R40 |
+| Hand-off models against flat timing | no optimistic figure; at most 50 ps pessimistic unless listed | none optimistic; no unlisted figure over 50 ps pessimistic (the `apb_addr[4]` hold on `clk_apb` 29 ps at the slow corner); worst listed 0.111 ns on `pix_data[87]` hold | R40 |
+| Integration top | block placed from its LEF, pins reached, model no better than flat | 272 pins routed without overflow or violation; none optimistic; worst pessimism 0.214 ns (`pix_data[87]` hold, listed) | R40 |
+| Idle power | at most 15% of load | 3.98% (4.650 mW idle against 116.755 mW, typical corner, extracted) | R40 |
+| Scan | 8 chains within 1% | 8 chains of 1,074 to 1,075 flops (0.09% apart), each shifts by exactly its length on the final netlist | R40 |
+| RC correlation (requirement 4) | 90% of nets over 100 um within 10%, 200 paths within 5% | **miss**: 40.0% of 8,811 nets; 199 of 200 paths (func), routed over estimated delay 0.955 to 1.053, the one miss a `pair_select` path 5.3% late | R40 |
+| Stage margins (requirement 5) | no endpoint below its earlier slack less the margin | **miss**: margins 0.66, 1.05 and 0.63 ns from R35's correlation data, repaired to by the flow; 49 pairs below (13 placement, 10 tree, 26 global route), worst 0.835 ns below (`u_rst_apb_sync/stage1` `SCD`); every one with 1.859 ns or more of extracted slack | R35, R40 |
+| Sustained rate | one row per 256 cycles | 256.0 cycles (`bench_row_cycles`) | R40 |
 | Cell count | about 32,000 | 37,515 logic cells at STEP_COUNT 4 (the specification's planned size, corrected from the first synthesis) | R01 |
-| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R35 |
-| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R35 |
+| Bench, mutants, coverage | 12 runs; 85% and 70% of mutants; 90% of lines and branches | 12 of 12 runs; mutants 100% and 90%, lines 100%, branches 99.2% (two survivors, caught by the white-box check, see Notes) | R40 |
+| Netlist checks | pass | `equiv`, `rtl`, `structure`, `crossings` and gate-level runs pass on the final netlist | R40 |
 
-Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R35's report
-excerpts in `runs/r35/`: worst slack per mode, corner and check; every timing,
+Run records are in `runs/`, with the table of runs in `runs/runs.rst` and R40's report
+excerpts in `runs/r40/`: worst slack per mode, corner and check; every timing,
 electrical, clock and antenna item; DRC and density; the global route's congestion; the
-check lines of sign-off and the own checks; the ECO rounds; the stage margins; and the
-reset trunk's slews. R34's views, integration top and strict antenna deck are in
-`runs/r34/`.
+check lines of sign-off and the own checks; the ECO rounds; the stage margins with the
+slack files behind them; the views and integration timing; and the strict antenna
+deck's listing.
+
+The scripts under `runs/` are analysis sessions and trials of the run whose record holds
+them, outside the build and CI. Each runs at that run's commit, as `runs/runs.rst` gives
+it: `runs/r21/scripts/` at 5fef062, `runs/r24/scripts/` at 803cab9, `runs/r26/scripts/`
+at 4304d57, `runs/t9_t17/` on R30's databases at 8237cb4, `runs/r35/` at ffcb01c and
+`runs/r40/` at 94853ce. None of them is an ECO script or a metal patch.
 
 ## Test command
 
@@ -154,18 +150,17 @@ the two surviving mutants, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies and the floorplan targets), and runs `signoff run --early` on the placed
-database. It took about 20 minutes for commit 0ce1486 (a clean clone, empty HOME, at low
-priority beside two flow runs), and 10 minutes on 15 cores for commit c536232.
+database. It took 7 min 32 s for commit 94853ce (a clean clone, empty HOME, beside two
+flow runs in their last checks).
 
 `make signoff` builds every stage to GDS, runs the ECO round, then the sign-off command
 with `--record`, the project's own checks (`make own-checks`), the hand-off views
 (`make views`: GDS, LEF, Liberty per mode and corner, netlist, SPEF and an SDC per mode
 in `build/views`, read back and timed against flat timing), the integration top (`make
 integration-floorplan integration-timing`) and the kit's strict antenna deck (`make
-antenna-strict`). It took 2 h 39 min on 8 threads for R30: synthesis to GDS 42 minutes, the ECO
-round 38, sign-off 37, and the own checks, views, integration top and strict antenna
-deck 42. R35 took 2 h 41 min to the end of sign-off, beside another run on the same
-machine. R16 took four hours on another machine. It runs outside CI.
+antenna-strict`). It took 2 h 20 min on 8 threads for R40, beside another run on the same
+machine: synthesis to GDS 34 minutes, the ECO round 32, sign-off 39, and the own checks,
+views, integration top and strict antenna deck 35. It runs outside CI.
 
 ## Tools
 

@@ -44,8 +44,9 @@ strict antenna deck marks four gates, none over 220: the delay cell on the port 
 check ended on it as unlisted (`runs/r40/antenna_integration.txt`), and the check passes
 on R40's report with the release commit's list (`runs/r40/antenna_strict_listed.txt`).
 
-Two of the project's own checks fail on R40, and `make signoff` exits with status 2 on
-them. Both are listed in `signoff/pending`:
+Two of the project's own checks fail on R40, and both are listed in `signoff/pending`.
+On them and on the strict-deck gates listed after the run, R40's `make signoff` exited
+with status 2:
 
 - **RC correlation (requirement 4).** 199 of the 200 worst paths at global route are
   within 5% of their routed delay (0.955 to 1.053), and 40.0% of the 8,811 nets over
